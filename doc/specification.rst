@@ -169,6 +169,8 @@ Key cache and invalidate
 
 The key cache holds two ways of 128 sets, indexed by key[6:0]. Valid and LRU bits are flip-flops, cleared by the core reset, so no macro content survives a reset, a power-up or a scan shift. Up to four refills are outstanding. A hit is served while refills are outstanding, and a second miss on a key that is being refilled waits for that refill. An invalidate acts behind every header already accepted. It clears the matching valid bits and marks matching outstanding refills so that they are not installed when they return, and the STATUS register shows it busy until every put accepted before it has completed.
 
+The cache's flip-flops are reset from a registered copy of the core reset, which keeps the core reset's buffer tree out of the valid bits' update logic. The cache therefore enters and leaves reset one cycle after the other units. A header accepted in the first cycle after the release reaches the cache three cycles later, when the cache has been out of reset for two cycles, so the later release is not seen at the ports.
+
 Clocks, resets and modes
 ------------------------
 

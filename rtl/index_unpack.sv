@@ -323,7 +323,7 @@ module index_unpack
   end
 
   // window update: drop the blocks passed, then append a landing block
-  localparam int STEP_BITS = 9;
+  localparam int STEP_BITS = 6;
 
   function automatic logic [STEP_BITS-1:0] window_step(
     input logic [1:0] passed,
@@ -341,7 +341,7 @@ module index_unpack
     enable[0] = kept[0] ? passed != 2'd0 : arrival && !flush_all;
     enable[1] = kept[1] ? passed != 2'd0 : arrival && kept[0];
     enable[2] = arrival && kept[1] && !kept[2];
-    return {present_next, enable, !kept[0] ? 2'd2 : (passed == 2'd2) ? 2'd1 : 2'd0, !kept[1]};
+    return {present_next, enable};
   endfunction
 
   // both outcomes are formed from registers, so that the take only selects between them
@@ -349,39 +349,33 @@ module index_unpack
   logic       take_flush;
   logic [2:0] hold_valid;
   logic [2:0] hold_load;
-  logic [1:0] hold_first_source;
-  logic       hold_second_source;
   logic [2:0] take_valid;
   logic [2:0] take_load;
-  logic [1:0] take_first_source;
-  logic       take_second_source;
   logic       landing_block_valid;
 
   assign landing_block_valid = ring_read_data_valid && stale == 2'd0;
 
+  // last stands in for index_take_last in the drop count and the block selects,
+  // because the distributor ends a put on the unpacker's last group, and an
+  // earlier end by framing flushes the window whatever the drop count.
   always_comb begin
-    if (!index_take_last) begin
-      take_drop = next_sum[4] ? 2'd1 : 2'd0;
-    end else if (next_sum > 5'd16) begin
-      take_drop = 2'd2;
+    if (last) begin
+      take_drop = fits ? 2'd1 : 2'd2;
     end else begin
-      take_drop = 2'd1;
+      take_drop = next_sum[4] ? 2'd1 : 2'd0;
     end
     take_flush = index_take_last && !last;
   end
 
-  assign {hold_valid, hold_load, hold_first_source, hold_second_source} = window_step(2'd0, 1'b0, block_valid, landing_block_valid);
-  assign {take_valid, take_load, take_first_source, take_second_source} = window_step(take_drop, take_flush, block_valid, landing_block_valid);
+  assign {hold_valid, hold_load} = window_step(2'd0, 1'b0, block_valid, landing_block_valid);
+  assign {take_valid, take_load} = window_step(take_drop, take_flush, block_valid, landing_block_valid);
 
   logic [2:0]   block_load;
-  logic [1:0]   first_source;
-  logic         second_source;
+  logic         drop_two;
   logic [512:0] landing_block;
   logic [512:0] block_next [3];
 
   assign block_load = take ? take_load : hold_load;
-  assign first_source = take ? take_first_source : hold_first_source;
-  assign second_source = take ? take_second_source : hold_second_source;
   assign landing_block = {ring_read_poison, ring_read_data};
 
   always_ff @(posedge clk) begin
@@ -392,13 +386,19 @@ module index_unpack
     end
   end
 
+  // The block selects come from flops, so the late take reaches only the
+  // clock-gate enables. A take drops two blocks on a last group that runs past
+  // the first block.
+  assign drop_two = last && !fits;
+
   always_comb begin
-    case (first_source)
-      2'd0: block_next[0] = block[1];
-      2'd1: block_next[0] = block[2];
-      default: block_next[0] = landing_block;
-    endcase
-    block_next[1] = second_source ? landing_block : block[2];
+    if (drop_two) begin
+      block_next[0] = block_valid[2] ? block[2] : landing_block;
+      block_next[1] = landing_block;
+    end else begin
+      block_next[0] = block_valid[1] ? block[1] : landing_block;
+      block_next[1] = block_valid[2] ? block[2] : landing_block;
+    end
     block_next[2] = landing_block;
   end
 

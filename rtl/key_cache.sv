@@ -56,6 +56,18 @@ module key_cache
   input  logic [BLOCK_BITS-1:0]           refill_data
 );
 
+  // The cache runs on a registered copy of the core reset, which keeps the
+  // core reset's buffer tree out of the valid bits' update logic. The cache
+  // leaves reset a cycle after the other units, before any lookup can reach it.
+  logic reset_stage;
+  logic cache_reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_stage <= reset_n;
+  end
+
+  assign cache_reset_n = reset_stage || scan_mode;
+
   localparam int SETS = 128;
   localparam int WAYS = 2;
   localparam int QUEUE_SLOTS = 2;
@@ -247,7 +259,7 @@ module key_cache
   logic            squash;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!cache_reset_n) begin
       read_op <= OP_NONE;
       compare_op <= OP_NONE;
     end else begin
@@ -352,7 +364,7 @@ module key_cache
 
   // queue pointers
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!cache_reset_n) begin
       queue_head <= '0;
       queue_issue <= '0;
       queue_tail <= '0;
@@ -384,7 +396,7 @@ module key_cache
 
   // lookup result
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!cache_reset_n) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= pop;
@@ -400,7 +412,7 @@ module key_cache
 
   // valid and LRU bits
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!cache_reset_n) begin
       for (int set = 0; set < SETS; set++) begin
         way_valid[set] <= '0;
         least_recent[set] <= 1'b0;
@@ -449,7 +461,7 @@ module key_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!cache_reset_n) begin
       install_valid <= 1'b0;
     end else if (start == OP_INSTALL) begin
       install_valid <= 1'b0;
@@ -481,7 +493,7 @@ module key_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!cache_reset_n) begin
       request_taken <= 1'b0;
       refill_request_valid <= 1'b0;
     end else if (request_taken) begin
@@ -519,7 +531,7 @@ module key_cache
     assign release_last = slot_release_valid && slot_release == slot && slot_release_context == last_waiter[slot];
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!cache_reset_n) begin
         busy[slot] <= 1'b0;
       end else if (take) begin
         busy[slot] <= 1'b1;
