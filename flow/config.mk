@@ -44,6 +44,8 @@ export PINS_WEST = tx_in_*
 export PINS_EAST = tx_out_*
 export POST_FLOORPLAN_TCL = $(LUGGER_FLOW)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LUGGER_FLOW)macros.tcl
+export ARRAY_CHANNEL = 24
+export ARRAY_STREET = 9.6
 export MACRO_ROWS_HALO_X = 0.3
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(LUGGER_FLOW)tapcell.tcl
@@ -66,3 +68,17 @@ export POST_DETAIL_PLACE_TCL = $(LUGGER_FLOW)check_placed.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: SRAM clock pins off the tree, SDC read again for the port
+# budgets once the tree is built, then repair at both corners
+export PRE_CTS_TCL = $(LUGGER_FLOW)cts_pre.tcl
+export POST_CTS_TCL = $(LUGGER_FLOW)cts_post.tcl
+export LUGGER_SDC = $(LUGGER_FLOW)../constraints/lugger_ise_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# finishing
+export GDS_ALLOW_EMPTY = fake.*

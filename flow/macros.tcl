@@ -88,16 +88,15 @@ set index_macros [macros_of fakeram7_64x256]
 if {[llength $index_macros] != 8} {
   utl::error FLW 912 "The prefetch array needs 8 fakeram7_64x256, and the design has [llength $index_macros]."
 }
-set row_y [list $array_y0 $array_y0]
+set array_y1 $array_y0
 foreach {first second} $index_macros bank {0 1 2 3} {
   set channel [expr {$bank / 2}]
-  set y [lindex $row_y $channel]
+  set y [expr {$array_y0 + ($bank % 2) * ($height + $array_street)}]
   foreach name [list $first $second] column [list [expr {2 * $channel}] [expr {2 * $channel + 1}]] {
     set placed_y [place $name [lindex $columns [expr {2 * $column}]] $y [lindex $columns [expr {2 * $column + 1}]]]
   }
-  lset row_y $channel [expr {$placed_y + $height}]
+  set array_y1 [expr {max($array_y1, $placed_y + $height)}]
 }
-set array_y1 [tcl::mathfunc::max {*}$row_y]
 
 # key cache: two facing pairs on the read side, on top of the array's west end
 lassign [size_of fakeram7_128x64] width height

@@ -22,12 +22,14 @@ set band_height [expr {ceil($tx_wires / (0.75 * 0.8 * $tracks_per_um) / $row_hei
 set band_top [expr {$core_y0 + $band_height}]
 
 # The prefetch array sits in the west above the band: 2 rows of 4 macros,
-# columns facing in pairs across two channels.
+# columns facing in pairs across two channels, with a street between the
+# rows for the west channel's read data on its way east.
 set array_master [[ord::get_db] findMaster fakeram7_64x256]
 set array_macro_width [expr {double([$array_master getWidth]) / $dbu}]
 set array_macro_height [expr {double([$array_master getHeight]) / $dbu}]
-set array_channel 15.0
+set array_channel $::env(ARRAY_CHANNEL)
+set array_street $::env(ARRAY_STREET)
 set array_x0 $core_x0
 set array_x1 [expr {$array_x0 + 4 * $array_macro_width + 2 * $array_channel}]
 set array_y0 [expr {$band_top + $::env(MACRO_ROWS_HALO_Y)}]
-set array_y1 [expr {$array_y0 + 2 * $array_macro_height}]
+set array_y1 [expr {$array_y0 + 2 * $array_macro_height + $array_street}]

@@ -203,7 +203,7 @@ proc buffer_tree {name driver_net pins fanout} {
         set group [lrange $slice $first [expr {$first + $fanout - 1}]]
         set buffer_name ${name}_${level}_[llength $next]
         set buffer [odb::dbInst_create $block $master $buffer_name]
-        set net [odb::dbNet_create $block $buffer_name]
+        set net [odb::dbNet_create $block ${buffer_name}_out]
         [$buffer findITerm Y] connect $net
         set sum_x 0
         set sum_y 0
