@@ -1,5 +1,5 @@
 NUM_CORES ?= 8
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= a0
 FLOW_RESULTS = build/flow/results/asap7/lugger_ise/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
@@ -26,6 +26,35 @@ place: $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_RESULTS)/1_synth.odb:
 	$(FLOW) synth
+
+# clock tree, routing and GDS, each restarting from the previous stage's
+# database; layout builds whatever is missing or older than its inputs
+.PHONY: cts route finish layout
+cts:
+	$(FLOW) clean_cts cts
+
+route:
+	$(FLOW) clean_route route
+
+finish:
+	$(FLOW) clean_finish finish
+
+layout:
+	$(FLOW) finish
+
+# integration views of the routed block: GDS, abstract LEF, a Liberty view
+# for each corner, netlist, SPEF and the constraints as read
+VIEW_DIR = build/views/$(FLOW_VARIANT)
+.PHONY: views
+views:
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    openroad -threads 4 -exit -no_splash flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/lugger_ise.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/lugger_ise.spef
+	ls -l $(VIEW_DIR)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb
 	$(FLOW) floorplan
@@ -68,11 +97,45 @@ runs/images/placed.png: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_ODB=$< DEF_OUT=build/images/placed.def openroad -exit -no_splash flow/layout_def.tcl
 	$(PYTHON_EXE) flow/layout_image.py build/images/placed.def $@ 1200 760 OUTLINE
 
+# Sign-off of the whole block from a clean checkout: the flow to GDS, the
+# sign-off command with its figures recorded, then the project's own checks.
+# Every check runs even when an earlier one fails.
+OWN_CHECKS = check-floorplan slvt-share clock-insertion scan-shift reset-x
+.PHONY: signoff own-checks $(OWN_CHECKS)
+signoff:
+	$(MAKE) layout
+	status=0; \
+	signoff run signoff/lugger_ise.toml -j $(NUM_CORES) --out build/signoff/lugger_ise --record || status=1; \
+	$(MAKE) -k own-checks GATE_ODB=$(FLOW_RESULTS)/6_final.odb SLVT_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# clock arrival at port registers and macro clock pins against the mean of
+# each clock's registers, at both corners of the routed block
+INSERTION_DIR = build/flow/reports/asap7/lugger_ise/$(FLOW_VARIANT)/clock_insertion
+.PHONY: clock-insertion test-clock-insertion
+clock-insertion:
+	mkdir -p $(INSERTION_DIR)
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner LIMIT_PS=30 ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    openroad -threads 4 -exit -no_splash scripts/clock_insertion.tcl > $(INSERTION_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(clk_|FAIL|clock insertion)" $(INSERTION_DIR)/$$corner.log | grep -v " macro " ; \
+	done; exit $$status
+
+# the check must fail against a window that no tree meets
+test-clock-insertion:
+	mkdir -p $(INSERTION_DIR)
+	CORNER=slow LIMIT_PS=1 ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -threads 4 -exit -no_splash scripts/clock_insertion.tcl > $(INSERTION_DIR)/test.log 2>&1; test $$? -eq 1
+	grep -q "from the mean" $(INSERTION_DIR)/test.log
+
 # SLVT share of the placed cells, against the A0 plan of 28% (the
 # specification's limit is 32%, and B0 may add up to four points)
 .PHONY: slvt-share test-slvt-share
+SLVT_ODB ?= $(FLOW_RESULTS)/3_place.odb
 slvt-share:
-	openroad -python -exit scripts/slvt_share.py $(FLOW_RESULTS)/3_place.odb 28
+	openroad -python -exit scripts/slvt_share.py $(SLVT_ODB) 28
 
 # the check must fail against a limit that the placement exceeds
 test-slvt-share:
@@ -95,3 +158,53 @@ placed-congestion: runs/images/placed.png
 	  openroad -threads 4 -exit -no_splash scripts/placed_congestion.tcl > build/flow/reports/asap7/lugger_ise/$(FLOW_VARIANT)/placed_congestion/log.txt
 	$(PYTHON_EXE) flow/congestion_image.py build/images/placed.def \
 	  build/flow/reports/asap7/lugger_ise/$(FLOW_VARIANT)/placed_congestion/congestion.rpt runs/images/placed_congestion.png 1200 760
+
+# gate-level checks beside the sign-off tool, on the netlist written from
+# GATE_ODB: scan shift through every chain (Verilator) and four-state reset
+# (Icarus)
+GATE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+GATE_DIR = build/gatesim
+SCAN_REPORT ?= build/flow/reports/asap7/lugger_ise/$(FLOW_VARIANT)/scan_chains.txt
+GATE_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*)
+GATE_MODELS = --macro-models $(wildcard models/*.v) --liberty $(GATE_LIBERTY)
+GATE_NETLIST = GATE_ODB=$(GATE_ODB) openroad -exit -no_splash scripts/gate_sim/write_netlist.tcl
+.PHONY: scan-shift test-scan-shift reset-x test-reset-x
+
+scan-shift:
+	mkdir -p $(GATE_DIR)/scan_shift
+	NETLIST=$(GATE_DIR)/scan_shift/netlist.v $(GATE_NETLIST) > $(GATE_DIR)/scan_shift/netlist.log 2>&1 \
+	  || (cat $(GATE_DIR)/scan_shift/netlist.log; exit 1)
+	python3 scripts/gate_sim/scan_shift.py --netlist $(GATE_DIR)/scan_shift/netlist.v --work $(GATE_DIR)/scan_shift \
+	  --stitch-report $(SCAN_REPORT) $(GATE_MODELS)
+
+# the check must fail on a netlist with chain 12 cut and one flop of chain 40
+# outside the scan-enable tree
+test-scan-shift:
+	mkdir -p $(GATE_DIR)/test_scan_shift
+	NETLIST=$(GATE_DIR)/test_scan_shift/good.v $(GATE_NETLIST) > $(GATE_DIR)/test_scan_shift/netlist.log 2>&1 \
+	  || (cat $(GATE_DIR)/test_scan_shift/netlist.log; exit 1)
+	python3 scripts/gate_sim/break_netlist.py --netlist $(GATE_DIR)/test_scan_shift/good.v \
+	  --out $(GATE_DIR)/test_scan_shift/netlist.v --liberty $(GATE_LIBERTY) --cut-chain 12 --scan-enable-low 40
+	python3 scripts/gate_sim/scan_shift.py --netlist $(GATE_DIR)/test_scan_shift/netlist.v --work $(GATE_DIR)/test_scan_shift \
+	  --stitch-report $(SCAN_REPORT) $(GATE_MODELS) > $(GATE_DIR)/test_scan_shift/check.log 2>&1; test $$? -eq 1
+	grep -q "chain 12 is cut" $(GATE_DIR)/test_scan_shift/check.log
+	grep -q "scan_out\[40\] does not follow scan_in\[40\]" $(GATE_DIR)/test_scan_shift/check.log
+
+reset-x:
+	mkdir -p $(GATE_DIR)/reset_x
+	NETLIST=$(GATE_DIR)/reset_x/netlist.v $(GATE_NETLIST) > $(GATE_DIR)/reset_x/netlist.log 2>&1 \
+	  || (cat $(GATE_DIR)/reset_x/netlist.log; exit 1)
+	python3 scripts/gate_sim/reset_xcheck.py --netlist $(GATE_DIR)/reset_x/netlist.v --work $(GATE_DIR)/reset_x $(GATE_MODELS)
+
+# the check must fail on a netlist with wr2_bready undriven and cpl_valid
+# driven from a flop without reset
+test-reset-x:
+	mkdir -p $(GATE_DIR)/test_reset_x
+	NETLIST=$(GATE_DIR)/test_reset_x/good.v $(GATE_NETLIST) > $(GATE_DIR)/test_reset_x/netlist.log 2>&1 \
+	  || (cat $(GATE_DIR)/test_reset_x/netlist.log; exit 1)
+	python3 scripts/gate_sim/break_netlist.py --netlist $(GATE_DIR)/test_reset_x/good.v \
+	  --out $(GATE_DIR)/test_reset_x/netlist.v --liberty $(GATE_LIBERTY) --undrive wr2_bready --unreset cpl_valid clk_core
+	python3 scripts/gate_sim/reset_xcheck.py --netlist $(GATE_DIR)/test_reset_x/netlist.v --work $(GATE_DIR)/test_reset_x \
+	  $(GATE_MODELS) > $(GATE_DIR)/test_reset_x/check.log 2>&1; test $$? -eq 1
+	grep -q "wr2_bready is z" $(GATE_DIR)/test_reset_x/check.log
+	grep -q "cpl_valid is x" $(GATE_DIR)/test_reset_x/check.log
