@@ -52,3 +52,42 @@ Scan
 ----
 
 Scan is stitched inside the block by location. Each chain holds flip-flops of one clock domain only and at most 400 of them. scan_in[i] and scan_out[i] are the ends of chain i. The chains of each domain are numbered from 0 in the order core, fabric, register port, and the chain count of each domain follows from its flop count. SDFH scan flip-flops have only an inverted output, so a chain inverts data by the parity of its length, and the test program must allow for it. In shift mode scan_en and scan_mode are held at 1 and each clock runs at 10 ns from its own port.
+
+Sign-off configuration
+----------------------
+
+Sign-off lists every clock-domain crossing of the block with its scheme, and checks that the netlist has that scheme's structure. Only the register port crosses between clocks. The pass-through is the only logic on clk_fabric, and it has no path to or from clk_core or clk_csr.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - csr.request (clk_csr)
+     - csr.request_synchronizer (clk_core)
+     - two-flop synchronizer
+   * - csr.core_ack (clk_core)
+     - csr.ack_synchronizer (clk_csr)
+     - two-flop synchronizer
+   * - csr.request_write, csr.request_address, csr.request_data (clk_csr)
+     - csr.command_write, csr.command_address, csr.command_data (clk_core)
+     - qualified by the synchronized request
+   * - csr.core_read_data (clk_core)
+     - csr.csr_rdata (clk_csr)
+     - qualified by the synchronized acknowledge
+   * - rst_core_n
+     - core_reset
+     - reset synchronizer
+   * - rst_fabric_n
+     - tx.fabric_reset
+     - reset synchronizer
+   * - rst_csr_n
+     - csr.csr_reset (clk_csr) and csr.handshake_reset (clk_core)
+     - reset synchronizer
+
+The qualified words are stable whenever they are loaded, because the host holds the command while its request is high and the block holds the read data from the access until the next request. Sign-off judges only the structure, so this stability is left to the testbench. The resets are judged in func mode. The shift mode only shifts the chains and is not searched for crossings.
+
+For the static drop, each rail is fed as the package bumps would feed it. The VDD sites lie on a 50 um grid, and the VSS sites on a second 50 um grid offset from the first by 25 um in x and in y, so the two rails alternate diagonally. The combined 25 um grid is centred on the die with every 16 um pad wholly over the block, which gives 28 VDD and 24 VSS sites. A site feeds each M9 strap of its rail that lies wholly under its pad (two or three straps, since each rail repeats every 5.4 um), at three points 6 um apart along the strap. The chip's bump grid has not been aligned to the block, so these sites stand in for it, and a grid that is shifted against the straps will give a somewhat different drop.
+
+Power for the drop comes from the testbench's workload run, taken between its first and last payload beats so that the reset and the idle tail do not dilute it. The macro powers and the limit are those of the specification's section Power grid.
