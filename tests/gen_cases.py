@@ -363,6 +363,25 @@ def formats_run():
             case.put(region.key, (), size=size, wide=wide)
     case.release()
 
+    # index arrays at an offset in their first block
+    # Each offset has counts that end inside the first block, end exactly on a
+    # block boundary, and end with a window that spans two blocks, so both are
+    # retired by the last group.
+    placements = {
+        0: {4: (3, 15, 16, 29, 47), 12: (1, 13, 14, 17, 40), 60: (1, 2, 4, 5, 17, 33)},
+        1: {8: (1, 7, 8, 11, 30), 56: (1, 2, 4, 9, 21)},
+    }
+    for wide, offsets in placements.items():
+        for offset, counts in offsets.items():
+            for count in counts:
+                for size in (8, 16, 32):
+                    region = regions[1 + SIZE_CODES[size] * 2 + wide]
+                    indices = [case.rng.randrange(region.length // size) for _ in range(count)]
+                    address = case.index_array(indices, wide, offset)
+                    case.put(region.key, index_address=address, count=count, size=size,
+                             wide=wide)
+    case.release()
+
     # count 0 between other puts
     region = regions[2]
     for count in (0, 4, 0, 0, 9, 0):
