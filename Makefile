@@ -142,6 +142,17 @@ test-slvt-share:
 	openroad -python -exit scripts/slvt_share.py $(FLOW_RESULTS)/3_place.odb 1 > build/flow/test-slvt-share.log 2>&1; test $$? -eq 1
 	grep -q "are SLVT" build/flow/test-slvt-share.log
 
+# power source points of the sign-off configuration, from the placed straps
+.PHONY: power-sources test-power-sources
+power-sources:
+	openroad -python -no_init -exit -no_splash scripts/power_sources.py $(FLOW_RESULTS)/3_place.odb
+
+# the synthesized database has no straps, so no source list may come of it
+test-power-sources:
+	openroad -python -no_init -exit -no_splash scripts/power_sources.py $(FLOW_RESULTS)/1_synth.odb \
+	  > build/flow/test-power-sources.log 2>&1; test $$? -eq 1
+	grep -q "has no M9 straps" build/flow/test-power-sources.log
+
 # setup timing of the placed database at the A0 period, ideal clocks and
 # placement parasitics, for the run records
 .PHONY: placed-timing

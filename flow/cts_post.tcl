@@ -79,6 +79,12 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # the reorder edits scan nets in the database, behind the estimator's back
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+
+# hold repair waits for a tree that balances the gated branches
+if {$::env(CTS_REPAIR_HOLD)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
