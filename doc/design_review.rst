@@ -64,12 +64,12 @@ Plan review
      - medium
      - With synchronous resets, a ready stays high on the edge after reset assertion, and a core reset can shorten the register acknowledge below one register-clock period.
      - Ready and valid outputs gated by the asynchronously asserted reset, register handshake flops on the register-port reset, and an access waits for the core to leave reset.
-     - test=resets passes (transfer on the reset edge, register access across a core reset). The project's four-state reset simulation script is not written yet.
+     - test=resets passes (transfer on the reset edge, register access across a core reset). The four-state reset simulation (make reset-x) passes on the clock tree database of run a0, with its 19 control outputs known after each reset (runs, first_full_pass).
    * - DR-11
      - high
      - The pass-through band held macros, leaving about 518 horizontal tracks beside them for a 577-bit bus.
      - No macros in the band, its height from track counts, and the edge pins split over M4 and M6.
-     - The floorplan check in CI holds the band free of macros. Global routing has not been run.
+     - The floorplan check in CI holds the band free of macros. Global routing of run a0 did not converge, and its overflow was not mapped against the band (runs, first_full_pass).
    * - DR-12
      - medium
      - The cell area left out the scan flip-flops, so the die came out about 5% small.
@@ -79,7 +79,7 @@ Plan review
      - medium
      - Thirty core chains for about 12,190 core flops give 406 flops a chain, over the 400 limit.
      - Each domain's chain count is its flop count over 400, rounded up.
-     - 65 chains of 73 to 397 flops in the CI placement; the floorplan check in CI holds the limit. The scan shift simulation is not written yet.
+     - 65 chains of 73 to 397 flops in the CI placement; the floorplan check in CI holds the limit. The scan shift simulation (make scan-shift) passes through all 65 chains and 25,210 scan flops on the clock tree database of run a0 (runs, first_full_pass).
    * - DR-14
      - medium
      - A six-point SLVT reserve for B0 cannot be used, since B0 may touch only 4% of instances.

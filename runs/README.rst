@@ -66,3 +66,13 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - not run
      - 17,418 (placed)
      - first_placement.rst
+   * - a0
+     - 14a636c (RTL), df61064 (flow)
+     - global route, stopped unconverged
+     - -66.0 (clock tree, 1000 ps, 11 endpoints)
+     - not measured
+     - not repaired (8,191 endpoints at the tree)
+     - 100 over 86 GCells after 25 iterations
+     - not run
+     - not measured
+     - first_full_pass.rst

@@ -41,9 +41,11 @@ proc summary {times} {
 set data_inputs [get_ports -filter "direction == input" {hdr_* pld_* tx_* rd_* wr*_* cpl_* csr_*}]
 set data_outputs [get_ports -filter "direction == output" {hdr_* pld_* tx_* rd_* wr*_* cpl_* csr_*}]
 set port_cells {}
-foreach cell [concat [all_fanout -from $data_inputs -endpoints_only -only_cells] \
-    [all_fanin -to $data_outputs -startpoints_only -only_cells]] {
-  dict set port_cells [get_full_name $cell] 1
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_cells [get_full_name [[get_property $path endpoint] instance]] 1
+}
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_cells [get_full_name [[get_property $path startpoint] instance]] 1
 }
 
 set failures 0

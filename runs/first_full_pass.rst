@@ -1,0 +1,71 @@
+First full pass (run a0)
+========================
+
+Run a0 took the RTL of commit 14a636c through synthesis, floorplan, placement with scan stitched, the clock tree and global routing, with the flow settings of commit df61064 at 12 threads. It stopped in global routing, which did not converge, so no detailed route, GDS or sign-off run was made. This record holds what the stages showed and the fixes that follow.
+
+Floorplan
+---------
+
+The array channels were widened from 15 um to 24 um, with a 9.6 um street between the two rows of the prefetch array. A diagnostic global route (five iterations) of the earlier placement with 15 um channels overflowed on 4,205 edges, 2,102 of them on M6, all at the mouths of the prefetch array channels and the key cache channel. Each fakeram7_64x256 has its 256 data inputs and 256 data outputs on one edge, four macros face each channel, and only M6 crosses a macro horizontally, because the macros block M1 to M4. The same diagnostic route of a placement with 24 um channels overflowed on 388 edges (196 on M6). The die is 328.86 x 206.55 um (from the synthesized area at 48%).
+
+Clock tree
+----------
+
+The tree was built with BUFx12f on an M5 wire estimate, the SRAM clock pins off the tree and hung on the nearest register leaf afterwards, and the SDC read again for the port budgets. The first attempt stopped in repair_timing:
+
+::
+
+    [INFO FLW-0951] Scan reorder: 25210 flops in 65 chains by clock arrival.
+    [ERROR EST-0104] inconsistent parasitics state
+
+The scan reorder edits nets in the database after the parasitics were estimated. They are now estimated again after the reorder. In the second attempt, setup repair at 1000 ps left 11 endpoints (WNS -66.0 ps, at the enable of the clock gate channels[3].channel.w_output_register.slice[4]). Hold repair at a 5 ps margin found 8,191 endpoints, the worst at -121.7 ps, and had inserted 10,836 buffers when it was stopped with -59,750 ps of hold TNS left and about 40 ps of TNS repaired a second. The pass was therefore run again with setup repair only (CTS_REPAIR_HOLD = 0) and no repair at global route (SKIP_INCREMENTAL_REPAIR = 1). This is a choice for this pass, not for sign-off.
+
+The hold misses at the fast corner on the clock tree database (runs/excerpts/a0_cts_worst_hold.txt) fall on 2,305 scan inputs, 2,408 data inputs and about 1,500 SRAM input pins. The worst path runs from a flop behind the clock gate header.g_queue[0].entry_gate, clocked at 233 ps, to a free-running flop clocked at 367 ps. The tree builder treats the clock gates as sinks of one tree (clk_core, gates at about 190 ps) and the ungated registers as another (clk_core_regs), which it delays by a chain of six buffers, so every register behind a gate is clocked about 130 ps before the free-running registers.
+
+The clock insertion check (scripts/clock_insertion.tcl, slow corner, placement parasitics, limit 30 ps) fails on the same database with 876 misses:
+
+::
+
+    clk_core   slow   registers       23434  min  372.8  mean  434.2  max  510.0 ps
+    clk_core   slow   port registers   3412  min  385.0  mean  435.9  max  506.2 ps
+    clk_core   slow   macro prefetch.g_bank[0].high.memory/clk                  502.5 ps,  +68.3 from the mean
+    clk_fabric slow   registers        1733  min  224.2  mean  232.8  max  248.5 ps
+    clk_csr    slow   registers          77  min   67.9  mean   68.7  max   69.5 ps
+    clock insertion: 876 failures
+
+Of these, 860 are clk_core port registers and 16 are SRAM clock pins more than 30 ps from the register mean.
+
+Global routing
+--------------
+
+Global routing ran 30 iterations, took the non-default rule off a clock net (GRT-0273), ran another 30, and was stopped in a third round after about two hours. Overflow stayed between 91 and 108 over about 70 to 95 GCells once each round had settled (runs/excerpts/a0_grt_congestion.txt). The congested GCells lie between x = 29 and 182 um and y = 75 and 134 um, across the prefetch array and its channels, and their nets are the prefetch fill data (prefetch.fill_data) and bank read data, with their repair buffers.
+
+Gate-level checks
+-----------------
+
+On the clock tree database, the scan shift simulation passed on 65 chains and 25,210 scan flops in 461 shift cycles (140 s), and the four-state reset simulation passed on its 19 control outputs.
+
+Fixes that follow
+-----------------
+
+- Clock tree: balance the gated branches with the free-running registers, either by giving the clock gates the insertion delay of their subtrees or by building the gates and registers as one tree, then turn hold repair back on. The clock insertion check is the measure.
+- Routing: the fill data is broadcast to all eight banks of the prefetch array. A register stage for the fill data beside each pair of banks, or rotating the banks so that their pin edges face the core, would take the bus out of the channels. The first is an RTL change, so RTL freeze waits for it.
+- Setup: the worst endpoint is a clock-gate enable, whose clock arrives early by the same gated-branch skew.
+
+Not run: detailed routing, antennas, fill, GDS, extraction, the sign-off run in both modes, power and IR drop, DRC and LVS, and the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before
+     - after
+   * - diagnostic global route, overflow edges
+     - 4,205 (15 um channels)
+     - 388 (24 um channels and street)
+   * - clock tree, hold endpoints to repair
+     - 26,324 (margin 15 ps, no reorder, earlier run)
+     - 8,191 (margin 5 ps, chains reordered by clock leaf)
+   * - global route after 25 iterations, overflow
+     - not run to the end
+     - 100 over 86 GCells, not converged
