@@ -1,5 +1,5 @@
 NUM_CORES ?= 8
-FLOW_VARIANT ?= a0
+FLOW_VARIANT ?= a1
 FLOW_RESULTS = build/flow/results/asap7/lugger_ise/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command

@@ -42,42 +42,10 @@ proc size_of {master_name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Returns the port group (one of patterns) that a macro reaches in the
-# fewest cells, counting through logic but not through high-fanout nets.
-proc nearest_port_group {name patterns} {
-  upvar block block
-  set seen [dict create $name 1]
-  set frontier [list [$block findInst $name]]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set hits [dict create]
-    set next {}
-    foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
-        foreach term [$net getBTerms] {
-          foreach pattern $patterns {
-            if {[string match $pattern [$term getName]]} { dict incr hits $pattern }
-          }
-        }
-        foreach other [$net getITerms] {
-          set cell [$other getInst]
-          if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} continue
-          dict set seen [$cell getName] 1
-          lappend next $cell
-        }
-      }
-    }
-    if {[dict size $hits]} {
-      return [lindex [lsort -stride 2 -index 1 -integer -decreasing $hits] 0]
-    }
-    set frontier $next
-  }
-  utl::error FLW 911 "Macro $name reaches no port group within 8 cells."
-}
-
-# prefetch array: banks of two facing macros, two banks a channel, the low
-# and high macro of a bank in one row
+# prefetch array: the low macros of the four banks face the west channel
+# and the high macros the east channel, so that each channel carries one
+# half of the fill and read data. Bank b sits in row b mod 2 and, within
+# its channel, on the west side for banks 0 and 1 and the east for 2 and 3.
 lassign [size_of fakeram7_64x256] width height
 set columns [list \
   $array_x0 MY \
@@ -89,12 +57,13 @@ if {[llength $index_macros] != 8} {
   utl::error FLW 912 "The prefetch array needs 8 fakeram7_64x256, and the design has [llength $index_macros]."
 }
 set array_y1 $array_y0
-foreach {first second} $index_macros bank {0 1 2 3} {
-  set channel [expr {$bank / 2}]
-  set y [expr {$array_y0 + ($bank % 2) * ($height + $array_street)}]
-  foreach name [list $first $second] column [list [expr {2 * $channel}] [expr {2 * $channel + 1}]] {
-    set placed_y [place $name [lindex $columns [expr {2 * $column}]] $y [lindex $columns [expr {2 * $column + 1}]]]
+foreach name $index_macros {
+  if {![regexp {g_bank\\?\[([0-3])\\?\]\.(low|high)\.} $name -> bank half]} {
+    utl::error FLW 915 "Prefetch macro $name names no bank and half."
   }
+  set column [expr {($half eq "high" ? 2 : 0) + $bank / 2}]
+  set y [expr {$array_y0 + ($bank % 2) * ($height + $array_street)}]
+  set placed_y [place $name [lindex $columns [expr {2 * $column}]] $y [lindex $columns [expr {2 * $column + 1}]]]
   set array_y1 [expr {max($array_y1, $placed_y + $height)}]
 }
 
@@ -110,15 +79,18 @@ foreach {first second} $key_macros {
 set read_side_x $x
 
 # fetch reorder and write tracking: the six small register files, told
-# apart by the ports they are nearest to
+# apart by their instance names (fetch.* and channels[C].channel.track.*).
+# Telling them apart by the nearest port group through the logic gave
+# channel 3's tracking file to wr2_* in one synthesis.
 set fetch_macros {}
 set track_macros [dict create]
 foreach name [macros_of fakeregfile_32x46] {
-  set group [nearest_port_group $name {rd_* wr0_* wr1_* wr2_* wr3_*}]
-  if {$group eq "rd_*"} {
+  if {[string match fetch.* $name]} {
     lappend fetch_macros $name
+  } elseif {[regexp {^channels\\?\[([0-3])\\?\]\.channel\.track\.} $name -> channel]} {
+    dict lappend track_macros wr${channel}_* $name
   } else {
-    dict lappend track_macros $group $name
+    utl::error FLW 916 "Register file $name is neither a fetch-reorder nor a write-tracking file."
   }
 }
 if {[llength $fetch_macros] != 2 || [dict size $track_macros] != 4} {

@@ -118,35 +118,42 @@ module index_buf
     );
   end
 
-  // Read data is registered once in each channel, for the two banks whose
-  // macros face it (banks 0 and 1 in channel 0, banks 2 and 3 in channel 1).
-  // A channel register holds zero when neither of its banks was read, so the
-  // two channels are merged with an OR.
-  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
-    logic                  lower_read;
-    logic                  upper_read;
-    logic                  data_valid;
-    logic [BLOCK_BITS-1:0] data;
-    logic                  poison;
+  // Read data is registered once in each channel of the prefetch array. The
+  // low macros of all four banks face the west channel and the high macros
+  // the east channel, so each channel takes one half of the fill data and
+  // gives one half of the read data. A channel register holds zero when no
+  // bank was read.
+  logic [BANKS-1:0] read_done;
+  logic             data_valid;
+  logic             poison;
 
-    assign lower_read = g_bank[2 * channel].read_done;
-    assign upper_read = g_bank[2 * channel + 1].read_done;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_done
+    assign read_done[bank] = g_bank[bank].read_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= |read_done;
+    end
+    poison <= |(read_done & {g_bank[3].read_poison, g_bank[2].read_poison,
+                             g_bank[1].read_poison, g_bank[0].read_poison});
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_channel
+    logic [HALF_BITS-1:0] data;
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        data_valid <= 1'b0;
-      end else begin
-        data_valid <= lower_read | upper_read;
-      end
-      data <= ({BLOCK_BITS{lower_read}} & {g_bank[2 * channel].high_data, g_bank[2 * channel].low_data})
-            | ({BLOCK_BITS{upper_read}} & {g_bank[2 * channel + 1].high_data, g_bank[2 * channel + 1].low_data});
-      poison <= (lower_read & g_bank[2 * channel].read_poison) | (upper_read & g_bank[2 * channel + 1].read_poison);
+      data <= ({HALF_BITS{read_done[0]}} & (half ? g_bank[0].high_data : g_bank[0].low_data))
+            | ({HALF_BITS{read_done[1]}} & (half ? g_bank[1].high_data : g_bank[1].low_data))
+            | ({HALF_BITS{read_done[2]}} & (half ? g_bank[2].high_data : g_bank[2].low_data))
+            | ({HALF_BITS{read_done[3]}} & (half ? g_bank[3].high_data : g_bank[3].low_data));
     end
   end
 
-  // output merge
-  assign ring_read_data_valid = g_channel[0].data_valid | g_channel[1].data_valid;
-  assign ring_read_data = g_channel[0].data | g_channel[1].data;
-  assign ring_read_poison = g_channel[0].poison | g_channel[1].poison;
+  assign ring_read_data_valid = data_valid;
+  assign ring_read_data = {g_channel[1].data, g_channel[0].data};
+  assign ring_read_poison = poison;
 
 endmodule

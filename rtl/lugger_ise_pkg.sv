@@ -5,7 +5,7 @@ package lugger_ise_pkg;
   parameter int NUM_CHANNELS = 4;
   parameter int NUM_CONTEXTS = 64;
   parameter int CONTEXT_BITS = 6;
-  parameter int SCAN_CHAINS = 65;
+  parameter int SCAN_CHAINS = 64;
 
   // prefetch buffer ring
   parameter int BLOCK_SLOTS = 256;

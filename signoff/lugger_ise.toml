@@ -2,9 +2,9 @@ include = "signoff/lugger_ise.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/lugger_ise/a0/1_2_yosys.v"
-odb = "build/flow/results/asap7/lugger_ise/a0/6_final.odb"
-gds = "build/flow/results/asap7/lugger_ise/a0/6_final.gds"
+synth = "build/flow/results/asap7/lugger_ise/a1/1_2_yosys.v"
+odb = "build/flow/results/asap7/lugger_ise/a1/6_final.odb"
+gds = "build/flow/results/asap7/lugger_ise/a1/6_final.gds"
 
 [[mode]]
 name = "func"
