@@ -112,164 +112,156 @@ to_ns = "traffic_end_ns"
 
 # Each rail is fed as the package bumps feed it, by points on the M9 straps
 # under each pad. The list is generated from the placed database by
-# openroad -python -no_init -exit -no_splash scripts/power_sources.py build/flow/results/asap7/lugger_ise/a0/3_place.odb
+# openroad -python -no_init -exit -no_splash scripts/power_sources.py build/flow/results/asap7/lugger_ise/a1/3_place.odb
 # 28 VDD and 24 VSS sites, 50 um apart on each rail, 16 um pads
 [power.sources]
 VDD = [
-  ["M9", 10.530, 9.775], ["M9", 10.530, 15.775], ["M9", 10.530, 21.775],
-  ["M9", 15.930, 9.775], ["M9", 15.930, 15.775], ["M9", 15.930, 21.775],
-  ["M9", 21.330, 9.775], ["M9", 21.330, 15.775], ["M9", 21.330, 21.775],
-  ["M9", 10.530, 59.775], ["M9", 10.530, 65.775], ["M9", 10.530, 71.775],
-  ["M9", 15.930, 59.775], ["M9", 15.930, 65.775], ["M9", 15.930, 71.775],
-  ["M9", 21.330, 59.775], ["M9", 21.330, 65.775], ["M9", 21.330, 71.775],
-  ["M9", 10.530, 109.775], ["M9", 10.530, 115.775], ["M9", 10.530, 121.775],
-  ["M9", 15.930, 109.775], ["M9", 15.930, 115.775], ["M9", 15.930, 121.775],
-  ["M9", 21.330, 109.775], ["M9", 21.330, 115.775], ["M9", 21.330, 121.775],
-  ["M9", 10.530, 159.775], ["M9", 10.530, 165.775], ["M9", 10.530, 171.775],
-  ["M9", 15.930, 159.775], ["M9", 15.930, 165.775], ["M9", 15.930, 171.775],
-  ["M9", 21.330, 159.775], ["M9", 21.330, 165.775], ["M9", 21.330, 171.775],
-  ["M9", 59.130, 9.775], ["M9", 59.130, 15.775], ["M9", 59.130, 21.775],
-  ["M9", 64.530, 9.775], ["M9", 64.530, 15.775], ["M9", 64.530, 21.775],
-  ["M9", 69.930, 9.775], ["M9", 69.930, 15.775], ["M9", 69.930, 21.775],
-  ["M9", 59.130, 59.775], ["M9", 59.130, 65.775], ["M9", 59.130, 71.775],
-  ["M9", 64.530, 59.775], ["M9", 64.530, 65.775], ["M9", 64.530, 71.775],
-  ["M9", 69.930, 59.775], ["M9", 69.930, 65.775], ["M9", 69.930, 71.775],
-  ["M9", 59.130, 109.775], ["M9", 59.130, 115.775], ["M9", 59.130, 121.775],
-  ["M9", 64.530, 109.775], ["M9", 64.530, 115.775], ["M9", 64.530, 121.775],
-  ["M9", 69.930, 109.775], ["M9", 69.930, 115.775], ["M9", 69.930, 121.775],
-  ["M9", 59.130, 159.775], ["M9", 59.130, 165.775], ["M9", 59.130, 171.775],
-  ["M9", 64.530, 159.775], ["M9", 64.530, 165.775], ["M9", 64.530, 171.775],
-  ["M9", 69.930, 159.775], ["M9", 69.930, 165.775], ["M9", 69.930, 171.775],
-  ["M9", 107.730, 9.775], ["M9", 107.730, 15.775], ["M9", 107.730, 21.775],
-  ["M9", 113.130, 9.775], ["M9", 113.130, 15.775], ["M9", 113.130, 21.775],
-  ["M9", 118.530, 9.775], ["M9", 118.530, 15.775], ["M9", 118.530, 21.775],
-  ["M9", 107.730, 59.775], ["M9", 107.730, 65.775], ["M9", 107.730, 71.775],
-  ["M9", 113.130, 59.775], ["M9", 113.130, 65.775], ["M9", 113.130, 71.775],
-  ["M9", 118.530, 59.775], ["M9", 118.530, 65.775], ["M9", 118.530, 71.775],
-  ["M9", 107.730, 109.775], ["M9", 107.730, 115.775], ["M9", 107.730, 121.775],
-  ["M9", 113.130, 109.775], ["M9", 113.130, 115.775], ["M9", 113.130, 121.775],
-  ["M9", 118.530, 109.775], ["M9", 118.530, 115.775], ["M9", 118.530, 121.775],
-  ["M9", 107.730, 159.775], ["M9", 107.730, 165.775], ["M9", 107.730, 171.775],
-  ["M9", 113.130, 159.775], ["M9", 113.130, 165.775], ["M9", 113.130, 171.775],
-  ["M9", 118.530, 159.775], ["M9", 118.530, 165.775], ["M9", 118.530, 171.775],
-  ["M9", 161.730, 9.775], ["M9", 161.730, 15.775], ["M9", 161.730, 21.775],
-  ["M9", 167.130, 9.775], ["M9", 167.130, 15.775], ["M9", 167.130, 21.775],
-  ["M9", 161.730, 59.775], ["M9", 161.730, 65.775], ["M9", 161.730, 71.775],
-  ["M9", 167.130, 59.775], ["M9", 167.130, 65.775], ["M9", 167.130, 71.775],
-  ["M9", 161.730, 109.775], ["M9", 161.730, 115.775], ["M9", 161.730, 121.775],
-  ["M9", 167.130, 109.775], ["M9", 167.130, 115.775], ["M9", 167.130, 121.775],
-  ["M9", 161.730, 159.775], ["M9", 161.730, 165.775], ["M9", 161.730, 171.775],
-  ["M9", 167.130, 159.775], ["M9", 167.130, 165.775], ["M9", 167.130, 171.775],
-  ["M9", 210.330, 9.775], ["M9", 210.330, 15.775], ["M9", 210.330, 21.775],
-  ["M9", 215.730, 9.775], ["M9", 215.730, 15.775], ["M9", 215.730, 21.775],
-  ["M9", 221.130, 9.775], ["M9", 221.130, 15.775], ["M9", 221.130, 21.775],
-  ["M9", 210.330, 59.775], ["M9", 210.330, 65.775], ["M9", 210.330, 71.775],
-  ["M9", 215.730, 59.775], ["M9", 215.730, 65.775], ["M9", 215.730, 71.775],
-  ["M9", 221.130, 59.775], ["M9", 221.130, 65.775], ["M9", 221.130, 71.775],
-  ["M9", 210.330, 109.775], ["M9", 210.330, 115.775], ["M9", 210.330, 121.775],
-  ["M9", 215.730, 109.775], ["M9", 215.730, 115.775], ["M9", 215.730, 121.775],
-  ["M9", 221.130, 109.775], ["M9", 221.130, 115.775], ["M9", 221.130, 121.775],
-  ["M9", 210.330, 159.775], ["M9", 210.330, 165.775], ["M9", 210.330, 171.775],
-  ["M9", 215.730, 159.775], ["M9", 215.730, 165.775], ["M9", 215.730, 171.775],
-  ["M9", 221.130, 159.775], ["M9", 221.130, 165.775], ["M9", 221.130, 171.775],
-  ["M9", 258.930, 9.775], ["M9", 258.930, 15.775], ["M9", 258.930, 21.775],
-  ["M9", 264.330, 9.775], ["M9", 264.330, 15.775], ["M9", 264.330, 21.775],
-  ["M9", 269.730, 9.775], ["M9", 269.730, 15.775], ["M9", 269.730, 21.775],
-  ["M9", 258.930, 59.775], ["M9", 258.930, 65.775], ["M9", 258.930, 71.775],
-  ["M9", 264.330, 59.775], ["M9", 264.330, 65.775], ["M9", 264.330, 71.775],
-  ["M9", 269.730, 59.775], ["M9", 269.730, 65.775], ["M9", 269.730, 71.775],
-  ["M9", 258.930, 109.775], ["M9", 258.930, 115.775], ["M9", 258.930, 121.775],
-  ["M9", 264.330, 109.775], ["M9", 264.330, 115.775], ["M9", 264.330, 121.775],
-  ["M9", 269.730, 109.775], ["M9", 269.730, 115.775], ["M9", 269.730, 121.775],
-  ["M9", 258.930, 159.775], ["M9", 258.930, 165.775], ["M9", 258.930, 171.775],
-  ["M9", 264.330, 159.775], ["M9", 264.330, 165.775], ["M9", 264.330, 171.775],
-  ["M9", 269.730, 159.775], ["M9", 269.730, 165.775], ["M9", 269.730, 171.775],
-  ["M9", 307.530, 9.775], ["M9", 307.530, 15.775], ["M9", 307.530, 21.775],
-  ["M9", 312.930, 9.775], ["M9", 312.930, 15.775], ["M9", 312.930, 21.775],
-  ["M9", 318.330, 9.775], ["M9", 318.330, 15.775], ["M9", 318.330, 21.775],
-  ["M9", 307.530, 59.775], ["M9", 307.530, 65.775], ["M9", 307.530, 71.775],
-  ["M9", 312.930, 59.775], ["M9", 312.930, 65.775], ["M9", 312.930, 71.775],
-  ["M9", 318.330, 59.775], ["M9", 318.330, 65.775], ["M9", 318.330, 71.775],
-  ["M9", 307.530, 109.775], ["M9", 307.530, 115.775], ["M9", 307.530, 121.775],
-  ["M9", 312.930, 109.775], ["M9", 312.930, 115.775], ["M9", 312.930, 121.775],
-  ["M9", 318.330, 109.775], ["M9", 318.330, 115.775], ["M9", 318.330, 121.775],
-  ["M9", 307.530, 159.775], ["M9", 307.530, 165.775], ["M9", 307.530, 171.775],
-  ["M9", 312.930, 159.775], ["M9", 312.930, 165.775], ["M9", 312.930, 171.775],
-  ["M9", 318.330, 159.775], ["M9", 318.330, 165.775], ["M9", 318.330, 171.775]
+  ["M9", 10.530, 9.235], ["M9", 10.530, 15.235], ["M9", 10.530, 21.235],
+  ["M9", 15.930, 9.235], ["M9", 15.930, 15.235], ["M9", 15.930, 21.235],
+  ["M9", 10.530, 59.235], ["M9", 10.530, 65.235], ["M9", 10.530, 71.235],
+  ["M9", 15.930, 59.235], ["M9", 15.930, 65.235], ["M9", 15.930, 71.235],
+  ["M9", 10.530, 109.235], ["M9", 10.530, 115.235], ["M9", 10.530, 121.235],
+  ["M9", 15.930, 109.235], ["M9", 15.930, 115.235], ["M9", 15.930, 121.235],
+  ["M9", 10.530, 159.235], ["M9", 10.530, 165.235], ["M9", 10.530, 171.235],
+  ["M9", 15.930, 159.235], ["M9", 15.930, 165.235], ["M9", 15.930, 171.235],
+  ["M9", 59.130, 9.235], ["M9", 59.130, 15.235], ["M9", 59.130, 21.235],
+  ["M9", 64.530, 9.235], ["M9", 64.530, 15.235], ["M9", 64.530, 21.235],
+  ["M9", 69.930, 9.235], ["M9", 69.930, 15.235], ["M9", 69.930, 21.235],
+  ["M9", 59.130, 59.235], ["M9", 59.130, 65.235], ["M9", 59.130, 71.235],
+  ["M9", 64.530, 59.235], ["M9", 64.530, 65.235], ["M9", 64.530, 71.235],
+  ["M9", 69.930, 59.235], ["M9", 69.930, 65.235], ["M9", 69.930, 71.235],
+  ["M9", 59.130, 109.235], ["M9", 59.130, 115.235], ["M9", 59.130, 121.235],
+  ["M9", 64.530, 109.235], ["M9", 64.530, 115.235], ["M9", 64.530, 121.235],
+  ["M9", 69.930, 109.235], ["M9", 69.930, 115.235], ["M9", 69.930, 121.235],
+  ["M9", 59.130, 159.235], ["M9", 59.130, 165.235], ["M9", 59.130, 171.235],
+  ["M9", 64.530, 159.235], ["M9", 64.530, 165.235], ["M9", 64.530, 171.235],
+  ["M9", 69.930, 159.235], ["M9", 69.930, 165.235], ["M9", 69.930, 171.235],
+  ["M9", 107.730, 9.235], ["M9", 107.730, 15.235], ["M9", 107.730, 21.235],
+  ["M9", 113.130, 9.235], ["M9", 113.130, 15.235], ["M9", 113.130, 21.235],
+  ["M9", 118.530, 9.235], ["M9", 118.530, 15.235], ["M9", 118.530, 21.235],
+  ["M9", 107.730, 59.235], ["M9", 107.730, 65.235], ["M9", 107.730, 71.235],
+  ["M9", 113.130, 59.235], ["M9", 113.130, 65.235], ["M9", 113.130, 71.235],
+  ["M9", 118.530, 59.235], ["M9", 118.530, 65.235], ["M9", 118.530, 71.235],
+  ["M9", 107.730, 109.235], ["M9", 107.730, 115.235], ["M9", 107.730, 121.235],
+  ["M9", 113.130, 109.235], ["M9", 113.130, 115.235], ["M9", 113.130, 121.235],
+  ["M9", 118.530, 109.235], ["M9", 118.530, 115.235], ["M9", 118.530, 121.235],
+  ["M9", 107.730, 159.235], ["M9", 107.730, 165.235], ["M9", 107.730, 171.235],
+  ["M9", 113.130, 159.235], ["M9", 113.130, 165.235], ["M9", 113.130, 171.235],
+  ["M9", 118.530, 159.235], ["M9", 118.530, 165.235], ["M9", 118.530, 171.235],
+  ["M9", 156.330, 9.235], ["M9", 156.330, 15.235], ["M9", 156.330, 21.235],
+  ["M9", 161.730, 9.235], ["M9", 161.730, 15.235], ["M9", 161.730, 21.235],
+  ["M9", 167.130, 9.235], ["M9", 167.130, 15.235], ["M9", 167.130, 21.235],
+  ["M9", 156.330, 59.235], ["M9", 156.330, 65.235], ["M9", 156.330, 71.235],
+  ["M9", 161.730, 59.235], ["M9", 161.730, 65.235], ["M9", 161.730, 71.235],
+  ["M9", 167.130, 59.235], ["M9", 167.130, 65.235], ["M9", 167.130, 71.235],
+  ["M9", 156.330, 109.235], ["M9", 156.330, 115.235], ["M9", 156.330, 121.235],
+  ["M9", 161.730, 109.235], ["M9", 161.730, 115.235], ["M9", 161.730, 121.235],
+  ["M9", 167.130, 109.235], ["M9", 167.130, 115.235], ["M9", 167.130, 121.235],
+  ["M9", 156.330, 159.235], ["M9", 156.330, 165.235], ["M9", 156.330, 171.235],
+  ["M9", 161.730, 159.235], ["M9", 161.730, 165.235], ["M9", 161.730, 171.235],
+  ["M9", 167.130, 159.235], ["M9", 167.130, 165.235], ["M9", 167.130, 171.235],
+  ["M9", 210.330, 9.235], ["M9", 210.330, 15.235], ["M9", 210.330, 21.235],
+  ["M9", 215.730, 9.235], ["M9", 215.730, 15.235], ["M9", 215.730, 21.235],
+  ["M9", 210.330, 59.235], ["M9", 210.330, 65.235], ["M9", 210.330, 71.235],
+  ["M9", 215.730, 59.235], ["M9", 215.730, 65.235], ["M9", 215.730, 71.235],
+  ["M9", 210.330, 109.235], ["M9", 210.330, 115.235], ["M9", 210.330, 121.235],
+  ["M9", 215.730, 109.235], ["M9", 215.730, 115.235], ["M9", 215.730, 121.235],
+  ["M9", 210.330, 159.235], ["M9", 210.330, 165.235], ["M9", 210.330, 171.235],
+  ["M9", 215.730, 159.235], ["M9", 215.730, 165.235], ["M9", 215.730, 171.235],
+  ["M9", 258.930, 9.235], ["M9", 258.930, 15.235], ["M9", 258.930, 21.235],
+  ["M9", 264.330, 9.235], ["M9", 264.330, 15.235], ["M9", 264.330, 21.235],
+  ["M9", 269.730, 9.235], ["M9", 269.730, 15.235], ["M9", 269.730, 21.235],
+  ["M9", 258.930, 59.235], ["M9", 258.930, 65.235], ["M9", 258.930, 71.235],
+  ["M9", 264.330, 59.235], ["M9", 264.330, 65.235], ["M9", 264.330, 71.235],
+  ["M9", 269.730, 59.235], ["M9", 269.730, 65.235], ["M9", 269.730, 71.235],
+  ["M9", 258.930, 109.235], ["M9", 258.930, 115.235], ["M9", 258.930, 121.235],
+  ["M9", 264.330, 109.235], ["M9", 264.330, 115.235], ["M9", 264.330, 121.235],
+  ["M9", 269.730, 109.235], ["M9", 269.730, 115.235], ["M9", 269.730, 121.235],
+  ["M9", 258.930, 159.235], ["M9", 258.930, 165.235], ["M9", 258.930, 171.235],
+  ["M9", 264.330, 159.235], ["M9", 264.330, 165.235], ["M9", 264.330, 171.235],
+  ["M9", 269.730, 159.235], ["M9", 269.730, 165.235], ["M9", 269.730, 171.235],
+  ["M9", 307.530, 9.235], ["M9", 307.530, 15.235], ["M9", 307.530, 21.235],
+  ["M9", 312.930, 9.235], ["M9", 312.930, 15.235], ["M9", 312.930, 21.235],
+  ["M9", 318.330, 9.235], ["M9", 318.330, 15.235], ["M9", 318.330, 21.235],
+  ["M9", 307.530, 59.235], ["M9", 307.530, 65.235], ["M9", 307.530, 71.235],
+  ["M9", 312.930, 59.235], ["M9", 312.930, 65.235], ["M9", 312.930, 71.235],
+  ["M9", 318.330, 59.235], ["M9", 318.330, 65.235], ["M9", 318.330, 71.235],
+  ["M9", 307.530, 109.235], ["M9", 307.530, 115.235], ["M9", 307.530, 121.235],
+  ["M9", 312.930, 109.235], ["M9", 312.930, 115.235], ["M9", 312.930, 121.235],
+  ["M9", 318.330, 109.235], ["M9", 318.330, 115.235], ["M9", 318.330, 121.235],
+  ["M9", 307.530, 159.235], ["M9", 307.530, 165.235], ["M9", 307.530, 171.235],
+  ["M9", 312.930, 159.235], ["M9", 312.930, 165.235], ["M9", 312.930, 171.235],
+  ["M9", 318.330, 159.235], ["M9", 318.330, 165.235], ["M9", 318.330, 171.235]
 ]
 VSS = [
-  ["M9", 34.830, 34.775], ["M9", 34.830, 40.775], ["M9", 34.830, 46.775],
-  ["M9", 40.230, 34.775], ["M9", 40.230, 40.775], ["M9", 40.230, 46.775],
-  ["M9", 45.630, 34.775], ["M9", 45.630, 40.775], ["M9", 45.630, 46.775],
-  ["M9", 34.830, 84.775], ["M9", 34.830, 90.775], ["M9", 34.830, 96.775],
-  ["M9", 40.230, 84.775], ["M9", 40.230, 90.775], ["M9", 40.230, 96.775],
-  ["M9", 45.630, 84.775], ["M9", 45.630, 90.775], ["M9", 45.630, 96.775],
-  ["M9", 34.830, 134.775], ["M9", 34.830, 140.775], ["M9", 34.830, 146.775],
-  ["M9", 40.230, 134.775], ["M9", 40.230, 140.775], ["M9", 40.230, 146.775],
-  ["M9", 45.630, 134.775], ["M9", 45.630, 140.775], ["M9", 45.630, 146.775],
-  ["M9", 34.830, 184.775], ["M9", 34.830, 190.775], ["M9", 34.830, 196.775],
-  ["M9", 40.230, 184.775], ["M9", 40.230, 190.775], ["M9", 40.230, 196.775],
-  ["M9", 45.630, 184.775], ["M9", 45.630, 190.775], ["M9", 45.630, 196.775],
-  ["M9", 83.430, 34.775], ["M9", 83.430, 40.775], ["M9", 83.430, 46.775],
-  ["M9", 88.830, 34.775], ["M9", 88.830, 40.775], ["M9", 88.830, 46.775],
-  ["M9", 94.230, 34.775], ["M9", 94.230, 40.775], ["M9", 94.230, 46.775],
-  ["M9", 83.430, 84.775], ["M9", 83.430, 90.775], ["M9", 83.430, 96.775],
-  ["M9", 88.830, 84.775], ["M9", 88.830, 90.775], ["M9", 88.830, 96.775],
-  ["M9", 94.230, 84.775], ["M9", 94.230, 90.775], ["M9", 94.230, 96.775],
-  ["M9", 83.430, 134.775], ["M9", 83.430, 140.775], ["M9", 83.430, 146.775],
-  ["M9", 88.830, 134.775], ["M9", 88.830, 140.775], ["M9", 88.830, 146.775],
-  ["M9", 94.230, 134.775], ["M9", 94.230, 140.775], ["M9", 94.230, 146.775],
-  ["M9", 83.430, 184.775], ["M9", 83.430, 190.775], ["M9", 83.430, 196.775],
-  ["M9", 88.830, 184.775], ["M9", 88.830, 190.775], ["M9", 88.830, 196.775],
-  ["M9", 94.230, 184.775], ["M9", 94.230, 190.775], ["M9", 94.230, 196.775],
-  ["M9", 132.030, 34.775], ["M9", 132.030, 40.775], ["M9", 132.030, 46.775],
-  ["M9", 137.430, 34.775], ["M9", 137.430, 40.775], ["M9", 137.430, 46.775],
-  ["M9", 142.830, 34.775], ["M9", 142.830, 40.775], ["M9", 142.830, 46.775],
-  ["M9", 132.030, 84.775], ["M9", 132.030, 90.775], ["M9", 132.030, 96.775],
-  ["M9", 137.430, 84.775], ["M9", 137.430, 90.775], ["M9", 137.430, 96.775],
-  ["M9", 142.830, 84.775], ["M9", 142.830, 90.775], ["M9", 142.830, 96.775],
-  ["M9", 132.030, 134.775], ["M9", 132.030, 140.775], ["M9", 132.030, 146.775],
-  ["M9", 137.430, 134.775], ["M9", 137.430, 140.775], ["M9", 137.430, 146.775],
-  ["M9", 142.830, 134.775], ["M9", 142.830, 140.775], ["M9", 142.830, 146.775],
-  ["M9", 132.030, 184.775], ["M9", 132.030, 190.775], ["M9", 132.030, 196.775],
-  ["M9", 137.430, 184.775], ["M9", 137.430, 190.775], ["M9", 137.430, 196.775],
-  ["M9", 142.830, 184.775], ["M9", 142.830, 190.775], ["M9", 142.830, 196.775],
-  ["M9", 186.030, 34.775], ["M9", 186.030, 40.775], ["M9", 186.030, 46.775],
-  ["M9", 191.430, 34.775], ["M9", 191.430, 40.775], ["M9", 191.430, 46.775],
-  ["M9", 196.830, 34.775], ["M9", 196.830, 40.775], ["M9", 196.830, 46.775],
-  ["M9", 186.030, 84.775], ["M9", 186.030, 90.775], ["M9", 186.030, 96.775],
-  ["M9", 191.430, 84.775], ["M9", 191.430, 90.775], ["M9", 191.430, 96.775],
-  ["M9", 196.830, 84.775], ["M9", 196.830, 90.775], ["M9", 196.830, 96.775],
-  ["M9", 186.030, 134.775], ["M9", 186.030, 140.775], ["M9", 186.030, 146.775],
-  ["M9", 191.430, 134.775], ["M9", 191.430, 140.775], ["M9", 191.430, 146.775],
-  ["M9", 196.830, 134.775], ["M9", 196.830, 140.775], ["M9", 196.830, 146.775],
-  ["M9", 186.030, 184.775], ["M9", 186.030, 190.775], ["M9", 186.030, 196.775],
-  ["M9", 191.430, 184.775], ["M9", 191.430, 190.775], ["M9", 191.430, 196.775],
-  ["M9", 196.830, 184.775], ["M9", 196.830, 190.775], ["M9", 196.830, 196.775],
-  ["M9", 234.630, 34.775], ["M9", 234.630, 40.775], ["M9", 234.630, 46.775],
-  ["M9", 240.030, 34.775], ["M9", 240.030, 40.775], ["M9", 240.030, 46.775],
-  ["M9", 245.430, 34.775], ["M9", 245.430, 40.775], ["M9", 245.430, 46.775],
-  ["M9", 234.630, 84.775], ["M9", 234.630, 90.775], ["M9", 234.630, 96.775],
-  ["M9", 240.030, 84.775], ["M9", 240.030, 90.775], ["M9", 240.030, 96.775],
-  ["M9", 245.430, 84.775], ["M9", 245.430, 90.775], ["M9", 245.430, 96.775],
-  ["M9", 234.630, 134.775], ["M9", 234.630, 140.775], ["M9", 234.630, 146.775],
-  ["M9", 240.030, 134.775], ["M9", 240.030, 140.775], ["M9", 240.030, 146.775],
-  ["M9", 245.430, 134.775], ["M9", 245.430, 140.775], ["M9", 245.430, 146.775],
-  ["M9", 234.630, 184.775], ["M9", 234.630, 190.775], ["M9", 234.630, 196.775],
-  ["M9", 240.030, 184.775], ["M9", 240.030, 190.775], ["M9", 240.030, 196.775],
-  ["M9", 245.430, 184.775], ["M9", 245.430, 190.775], ["M9", 245.430, 196.775],
-  ["M9", 283.230, 34.775], ["M9", 283.230, 40.775], ["M9", 283.230, 46.775],
-  ["M9", 288.630, 34.775], ["M9", 288.630, 40.775], ["M9", 288.630, 46.775],
-  ["M9", 294.030, 34.775], ["M9", 294.030, 40.775], ["M9", 294.030, 46.775],
-  ["M9", 283.230, 84.775], ["M9", 283.230, 90.775], ["M9", 283.230, 96.775],
-  ["M9", 288.630, 84.775], ["M9", 288.630, 90.775], ["M9", 288.630, 96.775],
-  ["M9", 294.030, 84.775], ["M9", 294.030, 90.775], ["M9", 294.030, 96.775],
-  ["M9", 283.230, 134.775], ["M9", 283.230, 140.775], ["M9", 283.230, 146.775],
-  ["M9", 288.630, 134.775], ["M9", 288.630, 140.775], ["M9", 288.630, 146.775],
-  ["M9", 294.030, 134.775], ["M9", 294.030, 140.775], ["M9", 294.030, 146.775],
-  ["M9", 283.230, 184.775], ["M9", 283.230, 190.775], ["M9", 283.230, 196.775],
-  ["M9", 288.630, 184.775], ["M9", 288.630, 190.775], ["M9", 288.630, 196.775],
-  ["M9", 294.030, 184.775], ["M9", 294.030, 190.775], ["M9", 294.030, 196.775]
+  ["M9", 34.830, 34.235], ["M9", 34.830, 40.235], ["M9", 34.830, 46.235],
+  ["M9", 40.230, 34.235], ["M9", 40.230, 40.235], ["M9", 40.230, 46.235],
+  ["M9", 45.630, 34.235], ["M9", 45.630, 40.235], ["M9", 45.630, 46.235],
+  ["M9", 34.830, 84.235], ["M9", 34.830, 90.235], ["M9", 34.830, 96.235],
+  ["M9", 40.230, 84.235], ["M9", 40.230, 90.235], ["M9", 40.230, 96.235],
+  ["M9", 45.630, 84.235], ["M9", 45.630, 90.235], ["M9", 45.630, 96.235],
+  ["M9", 34.830, 134.235], ["M9", 34.830, 140.235], ["M9", 34.830, 146.235],
+  ["M9", 40.230, 134.235], ["M9", 40.230, 140.235], ["M9", 40.230, 146.235],
+  ["M9", 45.630, 134.235], ["M9", 45.630, 140.235], ["M9", 45.630, 146.235],
+  ["M9", 34.830, 184.235], ["M9", 34.830, 190.235], ["M9", 34.830, 196.235],
+  ["M9", 40.230, 184.235], ["M9", 40.230, 190.235], ["M9", 40.230, 196.235],
+  ["M9", 45.630, 184.235], ["M9", 45.630, 190.235], ["M9", 45.630, 196.235],
+  ["M9", 83.430, 34.235], ["M9", 83.430, 40.235], ["M9", 83.430, 46.235],
+  ["M9", 88.830, 34.235], ["M9", 88.830, 40.235], ["M9", 88.830, 46.235],
+  ["M9", 94.230, 34.235], ["M9", 94.230, 40.235], ["M9", 94.230, 46.235],
+  ["M9", 83.430, 84.235], ["M9", 83.430, 90.235], ["M9", 83.430, 96.235],
+  ["M9", 88.830, 84.235], ["M9", 88.830, 90.235], ["M9", 88.830, 96.235],
+  ["M9", 94.230, 84.235], ["M9", 94.230, 90.235], ["M9", 94.230, 96.235],
+  ["M9", 83.430, 134.235], ["M9", 83.430, 140.235], ["M9", 83.430, 146.235],
+  ["M9", 88.830, 134.235], ["M9", 88.830, 140.235], ["M9", 88.830, 146.235],
+  ["M9", 94.230, 134.235], ["M9", 94.230, 140.235], ["M9", 94.230, 146.235],
+  ["M9", 83.430, 184.235], ["M9", 83.430, 190.235], ["M9", 83.430, 196.235],
+  ["M9", 88.830, 184.235], ["M9", 88.830, 190.235], ["M9", 88.830, 196.235],
+  ["M9", 94.230, 184.235], ["M9", 94.230, 190.235], ["M9", 94.230, 196.235],
+  ["M9", 132.030, 34.235], ["M9", 132.030, 40.235], ["M9", 132.030, 46.235],
+  ["M9", 137.430, 34.235], ["M9", 137.430, 40.235], ["M9", 137.430, 46.235],
+  ["M9", 142.830, 34.235], ["M9", 142.830, 40.235], ["M9", 142.830, 46.235],
+  ["M9", 132.030, 84.235], ["M9", 132.030, 90.235], ["M9", 132.030, 96.235],
+  ["M9", 137.430, 84.235], ["M9", 137.430, 90.235], ["M9", 137.430, 96.235],
+  ["M9", 142.830, 84.235], ["M9", 142.830, 90.235], ["M9", 142.830, 96.235],
+  ["M9", 132.030, 134.235], ["M9", 132.030, 140.235], ["M9", 132.030, 146.235],
+  ["M9", 137.430, 134.235], ["M9", 137.430, 140.235], ["M9", 137.430, 146.235],
+  ["M9", 142.830, 134.235], ["M9", 142.830, 140.235], ["M9", 142.830, 146.235],
+  ["M9", 132.030, 184.235], ["M9", 132.030, 190.235], ["M9", 132.030, 196.235],
+  ["M9", 137.430, 184.235], ["M9", 137.430, 190.235], ["M9", 137.430, 196.235],
+  ["M9", 142.830, 184.235], ["M9", 142.830, 190.235], ["M9", 142.830, 196.235],
+  ["M9", 186.030, 34.235], ["M9", 186.030, 40.235], ["M9", 186.030, 46.235],
+  ["M9", 191.430, 34.235], ["M9", 191.430, 40.235], ["M9", 191.430, 46.235],
+  ["M9", 186.030, 84.235], ["M9", 186.030, 90.235], ["M9", 186.030, 96.235],
+  ["M9", 191.430, 84.235], ["M9", 191.430, 90.235], ["M9", 191.430, 96.235],
+  ["M9", 186.030, 134.235], ["M9", 186.030, 140.235], ["M9", 186.030, 146.235],
+  ["M9", 191.430, 134.235], ["M9", 191.430, 140.235], ["M9", 191.430, 146.235],
+  ["M9", 186.030, 184.235], ["M9", 186.030, 190.235], ["M9", 186.030, 196.235],
+  ["M9", 191.430, 184.235], ["M9", 191.430, 190.235], ["M9", 191.430, 196.235],
+  ["M9", 234.630, 34.235], ["M9", 234.630, 40.235], ["M9", 234.630, 46.235],
+  ["M9", 240.030, 34.235], ["M9", 240.030, 40.235], ["M9", 240.030, 46.235],
+  ["M9", 245.430, 34.235], ["M9", 245.430, 40.235], ["M9", 245.430, 46.235],
+  ["M9", 234.630, 84.235], ["M9", 234.630, 90.235], ["M9", 234.630, 96.235],
+  ["M9", 240.030, 84.235], ["M9", 240.030, 90.235], ["M9", 240.030, 96.235],
+  ["M9", 245.430, 84.235], ["M9", 245.430, 90.235], ["M9", 245.430, 96.235],
+  ["M9", 234.630, 134.235], ["M9", 234.630, 140.235], ["M9", 234.630, 146.235],
+  ["M9", 240.030, 134.235], ["M9", 240.030, 140.235], ["M9", 240.030, 146.235],
+  ["M9", 245.430, 134.235], ["M9", 245.430, 140.235], ["M9", 245.430, 146.235],
+  ["M9", 234.630, 184.235], ["M9", 234.630, 190.235], ["M9", 234.630, 196.235],
+  ["M9", 240.030, 184.235], ["M9", 240.030, 190.235], ["M9", 240.030, 196.235],
+  ["M9", 245.430, 184.235], ["M9", 245.430, 190.235], ["M9", 245.430, 196.235],
+  ["M9", 283.230, 34.235], ["M9", 283.230, 40.235], ["M9", 283.230, 46.235],
+  ["M9", 288.630, 34.235], ["M9", 288.630, 40.235], ["M9", 288.630, 46.235],
+  ["M9", 294.030, 34.235], ["M9", 294.030, 40.235], ["M9", 294.030, 46.235],
+  ["M9", 283.230, 84.235], ["M9", 283.230, 90.235], ["M9", 283.230, 96.235],
+  ["M9", 288.630, 84.235], ["M9", 288.630, 90.235], ["M9", 288.630, 96.235],
+  ["M9", 294.030, 84.235], ["M9", 294.030, 90.235], ["M9", 294.030, 96.235],
+  ["M9", 283.230, 134.235], ["M9", 283.230, 140.235], ["M9", 283.230, 146.235],
+  ["M9", 288.630, 134.235], ["M9", 288.630, 140.235], ["M9", 288.630, 146.235],
+  ["M9", 294.030, 134.235], ["M9", 294.030, 140.235], ["M9", 294.030, 146.235],
+  ["M9", 283.230, 184.235], ["M9", 283.230, 190.235], ["M9", 283.230, 196.235],
+  ["M9", 288.630, 184.235], ["M9", 288.630, 190.235], ["M9", 288.630, 196.235],
+  ["M9", 294.030, 184.235], ["M9", 294.030, 190.235], ["M9", 294.030, 196.235]
 ]
 
 [[goal]]
