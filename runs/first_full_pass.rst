@@ -1,5 +1,5 @@
-First full pass (run a0)
-========================
+First full pass (runs a0 and a1)
+================================
 
 Run a0 took the RTL of commit 14a636c through synthesis, floorplan, placement with scan stitched, the clock tree and global routing, with the flow settings of commit df61064 at 12 threads. It stopped in global routing, which did not converge, so no detailed route, GDS or sign-off run was made. This record holds what the stages showed and the fixes that follow.
 
@@ -69,3 +69,51 @@ Not run: detailed routing, antennas, fill, GDS, extraction, the sign-off run in 
    * - global route after 25 iterations, overflow
      - not run to the end
      - 100 over 86 GCells, not converged
+
+
+Run a1
+======
+
+Run a1 took the RTL and flow of commit 62ccaef (power sources of bc496e2) through synthesis, floorplan, placement with scan, the clock tree, global and detailed routing at 8 threads. It answers the global-route stall of run a0 with an RTL and floorplan change.
+
+Prefetch array by half
+----------------------
+
+The congestion report of run a0 (runs/excerpts/a0_grt_congestion.txt) names prefetch.fill_data and the bank read data in every overflowing GCell across the array. Each channel faced both macros of two banks, so each channel took all 512 fill bits and gave 512 read bits, and the west channel's traffic crossed the east half of the array on M6, the only horizontal layer over the macros. The array now puts the low macro of every bank on the west channel and the high macro on the east channel (flow/macros.tcl), and index_buf registers the read data once for each half, from all four banks (rtl/index_buf.sv, commit 62ccaef). Each channel now carries 256 fill and 256 read bits. The read data, its valid and its poison reach the ring on the same cycle as before, and the bench figures are unchanged (64.0, 50.46 and 64 bytes a cycle, 6 cycles, make function at 62ccaef).
+
+The change removed 512 channel flops, so the three domains need 64 chains of at most 400 flops (58 core, 5 fabric, 1 register port), and SCAN_CHAINS is 64. The six register files are now told apart by their instance names: the nearest-port search through the logic gave channel 3's tracking file to wr2_* in the first synthesis of this RTL, and macro placement stopped (FLW-0913).
+
+::
+
+    run a1 die 327.240 x 205.470 um, start 47.96%, placed 49.2% (make check-floorplan: 0 failures)
+    scan: 64 chains, flops by domain {'clk_core': 22892, 'clk_fabric': 1731, 'clk_csr': 73}
+    slvt_share: 2.3% of 105733 cells are SLVT (L=39649 R=63636 SL=2448), limit 28%
+
+The diagnostic global route of the placed database (make placed-congestion, five iterations) left 1 overflow on M5, where the same route of run a0's placement left 388 edges. The flow's global route converged with no overflow in 12 minutes (1,718,634 um, 31.3% of the resources used, M2 41.6%, M6 27.0%); in run a0 it had not converged after two hours.
+
+Clock tree
+----------
+
+The tree was built as in run a0 (BUFx12f, M5 wire estimate, SRAM clock pins hung on the nearest register leaf, SDC read again, chains reordered by clock leaf). Setup repair at 1000 ps took the worst slack from -193.5 ps over 1,359 endpoints to +0.3 ps with none left (35 buffers inserted, 163 cells resized). Hold was not repaired.
+
+The gated and free-running registers are now balanced on average (slow corner, placement parasitics: gated mean 465.3 ps, free mean 466.8 ps), but the registers under and beside the prefetch array are clocked late (runs/excerpts/a1_cts_worst_hold.txt): at the fast corner the bins west of x = 80 um and below y = 120 um have medians of 314 to 373 ps against 256 to 296 ps elsewhere. The level-5 buffer of that region stands in the street between the array's rows, about 115 um from its 19 leaf buffers in the band below the array, and the M5 wire of that net adds about 130 ps before the leaves at the fast corner. Two trial trees on a copy of the placement did not narrow the spread: smaller clusters (16 sinks, 25 um) with buffers every 60 um left the free registers between 236 and 377 ps, and repair_clock_nets at 40 um on the built tree (284 buffers in 159 nets) moved every arrival later by about 30 ps and left the same spread. A tree built without obstruction awareness was stopped in its setup repair at -98.8 ps.
+
+Hold at the fast corner on the clock tree database: worst -144.9 ps, from the input port hdr_data[75] to a header port register clocked at 387.6 ps; violators by endpoint pin: D 3,126, SI 2,388, and about 2,000 SRAM input pins, which need 50 ps of hold each (fakeram Liberty).
+
+The clock insertion check (scripts/clock_insertion.tcl, placement parasitics, 30 ps) on the same database:
+
+::
+
+    clk_core   fast   registers       22920  min  230.0  mean  262.6  max  358.3 ps
+    clk_core   fast   port registers   3412  min  238.0  mean  272.7  max  358.2 ps
+    clock insertion: 576 failures
+    clk_core   slow   registers       22920  min  381.1  mean  431.9  max  516.6 ps
+    clk_core   slow   port registers   3412  min  395.9  mean  447.2  max  516.6 ps
+    clock insertion: 917 failures
+
+Gate-level checks on the clock tree database: scan shift passes through 64 chains and 24,696 scan flops in 459 shift cycles (149 s), and the four-state reset check passes on its 19 control outputs (26 s).
+
+Detailed routing
+----------------
+
+Detailed routing at 8 threads took 51 minutes for its first iteration and left 64,071 violations, most of them on M2 (15,819 end-of-line keep-out, 8,324 rechecks, 5,759 shorts); it peaked at 47.8 GB, which is the machine's memory, so a swap file was added beside the run.
