@@ -79,7 +79,7 @@ Plan review
      - medium
      - Thirty core chains for about 12,190 core flops give 406 flops a chain, over the 400 limit.
      - Each domain's chain count is its flop count over 400, rounded up.
-     - 65 chains of 73 to 397 flops in the CI placement; the floorplan check in CI holds the limit. The scan shift simulation (make scan-shift) passes through all 65 chains and 25,210 scan flops on the clock tree database of run a0 (runs, first_full_pass).
+     - 64 chains of 73 to 395 flops in run a1 (58 core, 5 fabric, 1 register port), after the prefetch read registers by half removed 512 flops; the floorplan check in CI holds the limit. The scan shift simulation (make scan-shift) passes through all 64 chains and 24,696 scan flops on the clock tree database of run a1, as it passed through 65 chains on run a0 (runs, first_full_pass).
    * - DR-14
      - medium
      - A six-point SLVT reserve for B0 cannot be used, since B0 may touch only 4% of instances.

@@ -93,6 +93,12 @@ The checks were run on the placed database of flow variant base (3_place.odb, wi
    * - scan-shift
      - Passes. The netlist has 65 chains, as in the stitch report: 59 on clk_core of 396 and 397 flip-flops, 5 on clk_fabric of 346 and 347 and one on clk_csr of 73. No chain has an inverter, so chains of even length shift true and chains of odd length inverted. Every scan_out follows its scan_in after exactly its traced length, with that polarity, over 461 shift cycles in both runs.
      - 3 min 15 s (Verilator build 187 s, two runs 0.2 s)
+   * - scan-shift, run a1 (4_cts.odb)
+     - Passes. The netlist has 64 chains: 58 on clk_core of 394 and 395 flip-flops, 5 on clk_fabric of 346 and 347 and one on clk_csr of 73, 24,696 scan flip-flops in all. Every scan_out follows its scan_in after its traced length and polarity over 459 shift cycles.
+     - 2 min 29 s (build 144 s)
+   * - reset-x, run a1 (4_cts.odb)
+     - Passes on the same 19 control outputs and 280 samples over two resets.
+     - 26 s
    * - test-scan-shift
      - Passes. The check exits with 1 and reports chain 12 cut, 397 scan flip-flops on no chain, 58 clk_core chains where 59 are needed, and scan_out[12] and scan_out[40] not following their scan_in.
      - 3 min 45 s

@@ -223,7 +223,7 @@ Data flows from the south edge (headers, payload) to the north edge (read and wr
      - the tx\_ bus and its three stage columns, the south pins' input and output registers, no macros
    * - prefetch array
      - west, above the band
-     - two rows of four fakeram7_64x256; columns face in pairs across two 15 um channels, each holding the logic of the two banks that face it
+     - two rows of four fakeram7_64x256; columns face in pairs across two 24 um channels, with a 9.6 um street between the rows; the west channel holds the low halves of all four banks and the east channel the high halves
    * - read side
      - north-west, above the array
      - rd\_ pins, fetch unit, fetch-reorder and key-cache macros, header unit
@@ -237,7 +237,7 @@ Data flows from the south edge (headers, payload) to the north edge (read and wr
      - north, east of the read side
      - channel queues, AW and W registers, tracking macros
 
-In the array the first and third columns face east (MY) and the second and fourth face west (R0), so each bank is the two macros of one row that face the same channel. Bank read data is registered in its channel and again at the unpacker at the array's east edge, and the west channel's data crosses the two middle macros on M5 to M7. The key-cache macros stand in facing pairs across a channel of their own. Macros keep their pin edges east or west, so their M4 pins are reached along M4. Rows beside a macro are at least 14 um wide or blocked, so every row has taps.
+In the array the first and third columns face east (MY) and the second and fourth face west (R0). The low macros of the four banks face the west channel and the high macros the east channel, so each channel takes 256 fill bits and gives 256 read bits; bank b sits in row b mod 2. Read data is registered once a half in its channel, from all four banks, and again at the unpacker east of the array, and the west channel's data crosses the two middle macros on M5 to M7. (With each bank's two macros facing one channel, each channel carried all 512 fill and 512 read bits, and global routing did not converge across the array: runs, first_full_pass.) The key-cache macros stand in facing pairs across a channel of their own. Macros keep their pin edges east or west, so their M4 pins are reached along M4. Rows beside a macro are at least 14 um wide or blocked, so every row has taps.
 
 The pass-through band carries 577 wires on M4 and M6. M4 has a track every 48 nm and M6 every 64 nm, which gives 36.5 horizontal tracks a micrometre. At 75% use, with the rest left to the power grid's via stacks and to the south pins' nets, the bus takes 21 um, and the band is 30 um so that the stage columns and the south pins' registers fit beside it. The bus's pins on the west and east edges lie inside the band, split over M4 and M6. Its three stages are columns at the west edge, at mid-width and at the east edge, so each stage-to-stage hop is about 140 um, well inside a 952 ps period at the slow corner. Only the south pins' nets cross the band, on vertical layers.
 

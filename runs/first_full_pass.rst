@@ -96,7 +96,7 @@ Clock tree
 
 The tree was built as in run a0 (BUFx12f, M5 wire estimate, SRAM clock pins hung on the nearest register leaf, SDC read again, chains reordered by clock leaf). Setup repair at 1000 ps took the worst slack from -193.5 ps over 1,359 endpoints to +0.3 ps with none left (35 buffers inserted, 163 cells resized). Hold was not repaired.
 
-The gated and free-running registers are now balanced on average (slow corner, placement parasitics: gated mean 465.3 ps, free mean 466.8 ps), but the registers under and beside the prefetch array are clocked late (runs/excerpts/a1_cts_worst_hold.txt): at the fast corner the bins west of x = 80 um and below y = 120 um have medians of 314 to 373 ps against 256 to 296 ps elsewhere. The level-5 buffer of that region stands in the street between the array's rows, about 115 um from its 19 leaf buffers in the band below the array, and the M5 wire of that net adds about 130 ps before the leaves at the fast corner. Two trial trees on a copy of the placement did not narrow the spread: smaller clusters (16 sinks, 25 um) with buffers every 60 um left the free registers between 236 and 377 ps, and repair_clock_nets at 40 um on the built tree (284 buffers in 159 nets) moved every arrival later by about 30 ps and left the same spread. A tree built without obstruction awareness was stopped in its setup repair at -98.8 ps.
+The gated and free-running registers are now balanced on average (slow corner, placement parasitics: gated mean 465.3 ps, free mean 466.8 ps), but the registers under and beside the prefetch array are clocked late (runs/excerpts/a1_cts_worst_hold.txt): at the fast corner the bins west of x = 80 um and below y = 120 um have medians of 314 to 373 ps against 256 to 296 ps elsewhere. The level-5 buffer of that region stands in the street between the array's rows, about 115 um from its 19 leaf buffers in the band below the array, and the M5 wire of that net adds about 130 ps before the leaves at the fast corner. Two trial trees on a copy of the placement did not narrow the spread: smaller clusters (16 sinks, 25 um) with buffers every 60 um left the free registers between 236 and 377 ps, and repair_clock_nets at 40 um on the built tree (284 buffers in 159 nets) moved every arrival later by about 30 ps and left the same spread. A tree built without obstruction awareness was stopped in its setup repair at -98.8 ps. Moving each branch buffer whose farthest sink lay over 50 um away to the median of its sinks (47 buffers), then repair_clock_nets at 60 um (115 buffers), took the free registers to 229 to 342 ps but the gated ones to 261 to 380 ps, and the worst hold from -144.9 to -113.7 ps: the spread stays about 150 ps, so the region needs its own subtree rather than moved buffers. These trials were made in scratch sessions outside the flow and are not in the database that was routed.
 
 Hold at the fast corner on the clock tree database: worst -144.9 ps, from the input port hdr_data[75] to a header port register clocked at 387.6 ps; violators by endpoint pin: D 3,126, SI 2,388, and about 2,000 SRAM input pins, which need 50 ps of hold each (fakeram Liberty).
 
