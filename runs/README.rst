@@ -76,3 +76,13 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - not run
      - not measured
      - first_full_pass.rst
+   * - a1
+     - 62ccaef
+     - detailed route, running at this commit
+     - +0.3 (clock tree, 1000 ps, flow repair)
+     - 0 at the clock tree (1000 ps)
+     - not repaired (worst -144.9 ps at the tree, fast corner)
+     - none (global route)
+     - 64,071 router violations after the first detailed-route iteration
+     - not measured
+     - first_full_pass.rst

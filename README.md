@@ -4,44 +4,43 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![placed layout](runs/images/placed.png)
 
-The design is **not signed off**. Run a0 took it through synthesis, placement with scan, the clock tree and global routing, which did not converge. Detailed routing, GDS and a whole sign-off run have not been made, and RTL freeze has not been declared.
+The design is **not signed off**. Run a1 (RTL of `62ccaef`) took it through synthesis, placement with scan, the clock tree and a global route without overflow into detailed routing. No GDS or whole sign-off run exists yet, and RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Placement figures come from commit `075adc4` as CI ran it (flow variant `ci`). Bench, coverage and mutant figures come from commit `fe515ab`, and clock tree and global route figures from run a0 (RTL of `14a636c`, flow of `df61064`, runs/first_full_pass.rst). Runs and their records are in `runs/`. Placed slack is this project's own timing of the placed database (`make placed-timing`: ideal clocks, placement parasitics, func SDC at the A0 period), not a sign-off figure.
+Placement figures in rows marked "CI run" come from commit `075adc4` as CI ran it (flow variant `ci`), before the prefetch array change. Bench, coverage and mutant figures come from `make function` at commit `62ccaef` (the same as at `fe515ab`). Run a1 figures come from the RTL and flow of `62ccaef` (runs/first_full_pass.rst); run a0 figures from the RTL of `14a636c` and flow of `df61064`. Runs and their records are in `runs/`. Placed slack is this project's own timing of the placed database (`make placed-timing`: ideal clocks, placement parasitics, func SDC at the A0 period), and clock tree slack is the flow's own (placement parasitics, 1000 ps), not sign-off figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | worst setup slack -41.7 ps after placement (bar before RTL freeze: -52 ps), TNS -3,427 ps over 153 endpoints | CI run of 075adc4 |
+| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | +0.3 ps at the flow's 1000 ps after the clock tree, none failing (from -193.5 ps over 1,359 endpoints before repair); -41.7 ps after placement in the CI run of 075adc4 | run a1 |
 | core clock, B0 | 1.0 GHz by timing ECO | not run | |
 | fabric clock | 1.05 GHz | +186 ps after placement | CI run of 075adc4 |
 | register-port clock | 100 MHz | +4.5 ns after placement | CI run of 075adc4 |
-| hold at SS and FF | 10 ps uncertainty | not repaired: 8,191 endpoints to -121.7 ps at the clock tree (flow SDC, placement parasitics) | run a0 |
+| hold at SS and FF | 10 ps uncertainty | not repaired: worst -144.9 ps at the fast corner on the clock tree (D 3,126, SI 2,388, about 2,000 SRAM input pins), flow SDC, placement parasitics | run a1 |
 | payload rate, spread indices | at least 60 bytes a cycle | 64.0 | bench test=workload |
 | payload rate, random indices | at least 48 bytes a cycle | 50.5 | bench test=random_index |
 | beat to first awvalid | at most 6 core cycles | 6 | bench test=formats |
 | standard cells | about 50,000 | 102,425 synthesized, 108,314 placed (NUM_LANES 4) | CI run, open item |
 | macros | 22 | 22 | CI run |
-| outline | rectangle 1.6:1 at 48% starting utilization | 328.7 x 206.3 um (1.59:1), 48.0% at the start, 49.3% placed | `make check-floorplan` |
-| SLVT share | at most 32% (plan 28% at A0) | 3.4% of placed cells | `make slvt-share` |
-| scan chains | at most 400 flops, one domain each | 65 chains (59 core, 5 fabric, 1 register port) of 73 to 397 flops | CI run |
-| signal layers | M1 to M7, power on M8 and M9 | global route on M2 to M7 stopped at about 100 overflow over 86 GCells | run a0 |
+| outline | rectangle 1.6:1 at 48% starting utilization | 327.2 x 205.5 um (1.59:1), 47.96% at the start, 49.2% placed | run a1, `make check-floorplan` |
+| SLVT share | at most 32% (plan 28% at A0) | 2.3% of placed cells | run a1, `make slvt-share` |
+| scan chains | at most 400 flops, one domain each | 64 chains (58 core, 5 fabric, 1 register port) of 73 to 395 flops, 24,696 flops | run a1 |
+| signal layers | M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow (12 min); detailed route left 64,071 violations after its first iteration and was still running | run a1 |
 | static IR drop | 3% per rail | not run | |
 | RTL coverage | 90% of lines and branches | passes | `make function` |
-| RTL coverage, measured | | 99.68% of lines, 99.42% of branches | `make function` at fe515ab |
-| mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 in control, survivors listed below | `make function` at fe515ab |
-| clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | 876 misses at the clock tree, slow corner | run a0, `scripts/clock_insertion.tcl` |
+| RTL coverage, measured | | 99.68% of lines, 99.42% of branches | `make function` |
+| mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 14, 23, 24 and 92 listed below | `make function` |
+| clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | 917 misses at the slow corner and 576 at the fast, on the clock tree with placement parasitics | run a1, `scripts/clock_insertion.tcl` |
 
 ## Status
 
-Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the constraints for both modes; the flow through placement on the designed floorplan with scan stitched, which passes the sign-off tool's early check (constraints, exceptions, taps) and the project's floorplan and SLVT checks; the clock tree stage (SRAM clock pins on the register tree, SDC read again after the tree, scan chains reordered by clock leaf); the gate-level scan shift and four-state reset simulations, which pass on the clock tree database of run a0.
+Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the constraints for both modes; the flow through placement on the designed floorplan with scan stitched, which passes the sign-off tool's early check (constraints, exceptions, taps) and the project's floorplan and SLVT checks; the clock tree stage (SRAM clock pins on the register tree, SDC read again after the tree, scan chains reordered by clock leaf); global routing of the full design without overflow (run a1); the gate-level scan shift and four-state reset simulations, which pass on the clock tree database of run a1.
 
 Open:
 - The design has about twice the specification's planned 50,000 cells (`signoff/pending`). Four lanes is the nearest lane count, and the excess is in the write-channel queues, the index unpacker, the payload distributor and the key cache (runs/first_placement.rst).
-- Detailed routing, GDS, IR drop, DRC, LVS, power, the views and a whole sign-off run in both modes have not been made, so nothing is signed off. RTL freeze waits for the fill-data change below.
-- Global routing of run a0 stalls near 100 overflow across the prefetch array, on the fill data broadcast to its eight banks and their read data. A register stage for the fill data beside each pair of banks is the next RTL change (runs/first_full_pass.rst).
-- The clock tree clocks registers behind clock gates about 130 ps before free-running ones, which gives 8,191 hold endpoints and 876 clock insertion misses. Hold repair is off in the flow until the tree is balanced (`CTS_REPAIR_HOLD = 0`).
-- The worst placed paths run from the payload distributor's descriptor pointer into the index unpacker's block window (-41.7 ps at A0, about -83 ps against the flow's 1.0 ns repair period). The key cache's valid flops follow, with the core reset's buffer tree in their paths.
+- Detailed routing of run a1 was still running at this commit (64,071 violations after its first iteration, 22,954 at 80% of its second). GDS, IR drop, DRC, LVS, power, the views and a whole sign-off run in both modes have not been made, so nothing is signed off, and RTL freeze is not declared.
+- The clock tree clocks the registers under and beside the prefetch array up to about 100 ps after the rest (fast corner), through long branch wires around the macros. That gives the hold misses above and the clock insertion misses, and hold repair stays off in the flow (`CTS_REPAIR_HOLD = 0`) until the region has a subtree of its own (runs/first_full_pass.rst, run a1).
+- Detailed routing at 8 threads peaks at the machine's 47.8 GB of memory; the run used a swap file.
 - The clock insertion check has been seen to fail on a real tree but not yet to pass. Its test target (`make test-clock-insertion`) and `make views` need the routed database and have not run.
 - Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents are never read back), 23 and 92 (index_unpack's group numbering, which four lanes never distinguish), 24 (one of the four registered room candidates stuck at no room, which only delays a channel by a cycle and is not seen by the bench's functional checks).
 - B0 has not been started.
