@@ -1,5 +1,8 @@
 include = "signoff/lugger_ise.limits.toml"
 design = "design.json"
+# A flat block of about 100,000 cells and 22 macros: every tool gets four
+# times its default time-out.
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/lugger_ise/a1/1_2_yosys.v"
