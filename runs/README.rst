@@ -83,6 +83,6 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 0 at the clock tree (1000 ps)
      - not repaired (worst -144.9 ps at the tree, fast corner)
      - none (global route)
-     - 64,071 router violations after the first detailed-route iteration
+     - 35 router violations after six detailed-route iterations (64,071 after the first), still running
      - not measured
      - first_full_pass.rst

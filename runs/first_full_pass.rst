@@ -116,4 +116,26 @@ Gate-level checks on the clock tree database: scan shift passes through 64 chain
 Detailed routing
 ----------------
 
-Detailed routing at 8 threads took 51 minutes for its first iteration and left 64,071 violations, most of them on M2 (15,819 end-of-line keep-out, 8,324 rechecks, 5,759 shorts); it peaked at 47.8 GB, which is the machine's memory, so a swap file was added beside the run.
+Detailed routing at 8 threads (up to 64 iterations) took 51 minutes for its first iteration and left 64,071 violations, most of them on M2 (15,819 end-of-line keep-out, 8,324 rechecks, 5,759 shorts). It peaked at 47.8 GB, which is the machine's memory, so a swap file was added beside the run. The next two iterations took about an hour each and ended at 12,298 and 10,198 violations:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 10198.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    179      0    139      0     18      0      6      0
+    EOL                  0    582      0    200      0    139      0     27      0      5      0      0
+    Metal Spacing       94    219      0    749      0    155      0     65      0     84      0      4
+    Recheck             11    525      0    392      0     46      0      0      0      0      0      0
+    Short                0    493     12   1645      7    120      2     17      0      7      0      1
+    eolKeepOut           0   2847      0    624      0    658      0    100      0     22      0      4
+
+The third iteration (34 minutes) took the count to 569, the fourth (7 minutes) to 61, and two guide-tile iterations (5 and 3 minutes) to 35, after which the router went on with stubborn-tile iterations. The first three iterations were slow because the violations sat on the pin-access layers (M2 end-of-line keep-out, M3 shorts and spacing), while global routing had reported M2 at 41.6% and M3 at 39.5% of their capacity under the platform's flat 25% adjustment.
+
+A global route of the same clock tree database with half of M2, 40% of M3 and 30% of M4 taken from the router (25% above) ended with no overflow in 9 minutes, with M2 demand down from 529,938 to 421,813, M3 from 696,889 to 619,995, and 5% more wire (1,808,683 um). It was run in a scratch session and is not in the flow; no detailed route has been made with it.
+
+Fixes that follow (run a1)
+--------------------------
+
+- Routing: try the tightened pin-access layers above, judged by the violations after the first detailed-route iterations, and fewer threads if memory binds.
+- Clock tree: a subtree of its own, or placed branch buffers, for the registers under and beside the prefetch array, measured with scripts/clock_insertion.tcl and scripts/clock_arrival_map.tcl; then hold repair back on.
+- RTL freeze, the whole sign-off run in both modes, its record, the views and the own checks on the routed database wait for a routed run.

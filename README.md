@@ -25,7 +25,7 @@ Placement figures in rows marked "CI run" come from commit `075adc4` as CI ran i
 | outline | rectangle 1.6:1 at 48% starting utilization | 327.2 x 205.5 um (1.59:1), 47.96% at the start, 49.2% placed | run a1, `make check-floorplan` |
 | SLVT share | at most 32% (plan 28% at A0) | 2.3% of placed cells | run a1, `make slvt-share` |
 | scan chains | at most 400 flops, one domain each | 64 chains (58 core, 5 fabric, 1 register port) of 73 to 395 flops, 24,696 flops | run a1 |
-| signal layers | M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow (12 min); detailed route left 64,071 violations after its first iteration and was still running | run a1 |
+| signal layers | M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow (12 min); detailed route at 35 violations after six iterations (64,071 after the first), still running | run a1 |
 | static IR drop | 3% per rail | not run | |
 | RTL coverage | 90% of lines and branches | passes | `make function` |
 | RTL coverage, measured | | 99.68% of lines, 99.42% of branches | `make function` |
@@ -38,7 +38,7 @@ Closed: the specification, interface specification, integration notes and design
 
 Open:
 - The design has about twice the specification's planned 50,000 cells (`signoff/pending`). Four lanes is the nearest lane count, and the excess is in the write-channel queues, the index unpacker, the payload distributor and the key cache (runs/first_placement.rst).
-- Detailed routing of run a1 was still running at this commit (64,071 violations after its first iteration, 22,954 at 80% of its second). GDS, IR drop, DRC, LVS, power, the views and a whole sign-off run in both modes have not been made, so nothing is signed off, and RTL freeze is not declared.
+- Detailed routing of run a1 was still running at this commit, at 35 violations after six iterations (64,071 after the first). GDS, IR drop, DRC, LVS, power, the views and a whole sign-off run in both modes have not been made, so nothing is signed off, and RTL freeze is not declared.
 - The clock tree clocks the registers under and beside the prefetch array up to about 100 ps after the rest (fast corner), through long branch wires around the macros. That gives the hold misses above and the clock insertion misses, and hold repair stays off in the flow (`CTS_REPAIR_HOLD = 0`) until the region has a subtree of its own (runs/first_full_pass.rst, run a1).
 - Detailed routing at 8 threads peaks at the machine's 47.8 GB of memory; the run used a swap file.
 - The clock insertion check has been seen to fail on a real tree but not yet to pass. Its test target (`make test-clock-insertion`) and `make views` need the routed database and have not run.
