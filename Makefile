@@ -97,6 +97,11 @@ runs/images/placed.png: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_ODB=$< DEF_OUT=build/images/placed.def openroad -exit -no_splash flow/layout_def.tcl
 	$(PYTHON_EXE) flow/layout_image.py build/images/placed.def $@ 1200 760 OUTLINE
 
+# routed layout picture for the README: signal wiring on M5 to M7
+runs/images/routed.png: $(FLOW_RESULTS)/6_final.def
+	mkdir -p runs/images
+	$(PYTHON_EXE) flow/layout_image.py $< $@ 1200 760 M5,M6,M7
+
 # Sign-off of the whole block from a clean checkout: the flow to GDS, the
 # sign-off command with its figures recorded, then the project's own checks.
 # Every check runs even when an earlier one fails.
