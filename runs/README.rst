@@ -78,11 +78,11 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - first_full_pass.rst
    * - a1
      - 62ccaef
-     - detailed route, running at this commit
-     - +0.3 (clock tree, 1000 ps, flow repair)
-     - 0 at the clock tree (1000 ps)
-     - not repaired (worst -144.9 ps at the tree, fast corner)
+     - GDS; whole sign-off run: SIGNOFF FAIL (8 checks)
+     - -142.8 (sign-off, SS, 58 endpoints); +0.3 at the tree (1000 ps)
+     - -0.84 ns (sign-off, SS)
+     - not repaired: -169.9 ps, 4,406 (SS) to 7,906 (FF) endpoints
      - none (global route)
-     - 35 router violations after six detailed-route iterations (64,071 after the first), still running
-     - not measured
+     - 3 router violations (M4); 798 M8.S.1 in the GDS
+     - 17,945 (routed, sign-off)
      - first_full_pass.rst

@@ -133,9 +133,70 @@ The third iteration (34 minutes) took the count to 569, the fourth (7 minutes) t
 
 A global route of the same clock tree database with half of M2, 40% of M3 and 30% of M4 taken from the router (25% above) ended with no overflow in 9 minutes, with M2 demand down from 529,938 to 421,813, M3 from 696,889 to 619,995, and 5% more wire (1,808,683 um). It was run in a scratch session and is not in the flow; no detailed route has been made with it.
 
+The route then went on through guide-tile and stubborn-tile iterations (about 20 seconds each at the end) to the last of its 64, and ended with 3 violations after 4 hours 22 minutes, at a peak of 48.9 GB. Fill, GDS merge and the final report took 7 minutes. The routed picture (runs/images/routed.png) shows the signal wiring on M5 (green), M6 (orange) and M7 (cyan): the fill and read data of the two array channels climb to M7 over the macros, and the pass-through bus fills M6 along the south band.
+
+Sign-off run
+------------
+
+The whole sign-off run (``signoff run signoff/lugger_ise.toml -j 8 --out build/signoff/lugger_ise --record``, both modes, corners SS, TT and FF, 57 minutes) on the routed database, GDS and synthesized netlist of run a1 gave, in the tool's own lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  bench        16 of 16 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 105 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  crossings    9 of 9 items passed, 203 s
+    FAIL  equiv        5 of 6 items passed, 366 s
+    PASS  lvs          7 of 7 items passed, 508 s
+    PASS  parasitics   3 of 3 items passed, 612 s
+    FAIL  electrical   1 of 13 items passed, 612 s
+    FAIL  slack        35 of 42 items passed, 616 s
+    PASS  corners      11 of 11 items passed, 616 s
+    PASS  gatesim      22 of 22 items passed, 900 s
+    PASS  macros       19 of 19 items passed, 936 s
+    PASS  power        5 of 5 items passed, 954 s
+    FAIL  rtl          3 of 6 items passed, 1173 s
+    FAIL  ir           0 of 2 items passed, 1451 s
+    PASS  mutants      2 of 2 items passed, 1563 s
+    FAIL  drc          3 of 4 items passed, 1732 s
+    FAIL  routing      5 of 6 items passed, 2390 s
+    PASS  exceptions   3 of 3 items passed, 3431 s
+    FAIL  clocks       17 of 22 items passed, 3432 s
+    PASS  constrained  19 of 19 items passed, 3432 s
+    PASS  sdc          22 of 22 items passed, 3435 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lugger_ise (not signed off): 20 passed; failed: equiv, rtl, routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Failures by class, with the diagnosis and the fix that follows:
+
+- Timing, hold (slack, every mode and corner): 4,406 to 7,906 endpoints, worst -169.9 ps at SS, from hdr_data[74] into header.port_data[74]. Hold was not repaired in this pass, and the register clocks under the array arrive up to about 100 ps late (above). Fix: the region's own subtree, then hold repair in the flow at both corners.
+- Timing, setup (slack): func at SS misses on 58 endpoints by -142.8 ps at worst (keys.queue_issue to keys.read_ways[0]); the launch flop's leaf buffer adds 128 ps after a long wire, so the launch clock is 135 ps later than the capture clock (runs/excerpts/a1_signoff_worst_paths.txt). TT and FF meet setup in both modes, and shift meets setup at every corner. Same fix as hold.
+- Electrical: 476 pins over the 0.32 ns slew limit at SS (260 at TT, 320 at FF) in both modes, worst at tx.east_valid's scan input (0.63 ns) and at clkbuf_leaf_323's input (0.40 ns at FF, the long branch wire above); one net over its capacitance limit (_155036_/Y, 28.8 fF against 23.0). In this pass the flow repaired design rules at placement only (no repair after the tree, SKIP_INCREMENTAL_REPAIR = 1 at global route), and the scan links between stage columns of the pass-through are long. Fix: repair_design after the tree and after global routing, and scan links kept within one stage column.
+- Equivalence (equiv): 2 of 24,708 registers' next states differ from the synthesized netlist, header.check[121] and header.check[29]; gate simulation (gatesim) passes the bench on the same netlist. The setup repair after the tree swapped pins on 2 instances (RSZ-0043), the only logic-changing move besides buffering and sizing in this run; that is the first suspect, not yet proved. Fix: find the two cells by an equivalence check of the clock tree netlist against the placed one, and repair without pin swaps if they are the cause.
+- RTL correspondence (rtl): 452 of 25,259 registers, 3 outputs (rd_arlen[4], [5], [7]) and 58 macro inputs differ from the RTL, with 93 RTL registers and 73 netlist registers without a partner (synthesis merged or renamed them, for example rd_arlen[7] and the context memories' read and write registers). The unpartnered registers leave their fan-out unproved. Fix: keep those registers' names through synthesis, or name the merged ones, so that every register has a partner.
+- IR drop: 16.8% on VDD and 24.3% on VSS against 3%, worst at the tracking and context register files (runs/excerpts/a1_ir_map.txt); standard-cell areas stay mostly under 30 mV (4%). The grid has no straps between the M1/M2 rails and M8, so the macros' supply pins and the rails under them are fed only through the stacks. Fix: macro grids over the register files and the arrays, and straps on M5 to M7.
+- Clocks: clk_core port registers up to 106.7 ps from their mean at SS (332 of 3,462 over the 52.1 ps bar; 349 at FF), worst header.port_data[74]; clock pin slew up to 146.6 ps against 60 at TT on 198 pins (keys.g_queue[1].stored[7]). The same late region and long branch wires; same fix as hold.
+- Routing: 3 M4 spacing violations beside prefetch and key-cache macro pins, left by detailed routing. Fix: reroute those nets in an ECO stage, or keep the key cache's read-data nets off the array's top edge.
+- DRC: 798 M8.S.1 spacing edges (40 nm) on the power grid's narrow M8 straps between the stack pads. Fix: redraw the M8 straps and stack pads of flow/pdn.tcl to the M8 spacing.
+
+Passed on the routed design: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, power, lvs, corners, parasitics, exceptions, constrained, sdc and goals (20 checks); frozen, antenna, rebuilt, levels, faults and record do not apply (record wrote 20 figures to runs/signoff.csv).
+
+The project's own checks on the routed database: the clock insertion check fails with 844 misses at the slow corner and 661 at the fast (extracted SPEF of the flow), and ``make test-clock-insertion`` fails as it must; the scan shift passes through 64 chains and 24,696 flops in 459 cycles, and the four-state reset check passes on 19 outputs (6_final.odb). ``make views`` wrote the GDS, abstract LEF, slow and fast Liberty views (one session each), netlist, SPEF and SDC into build/views/a1.
+
 Fixes that follow (run a1)
 --------------------------
 
 - Routing: try the tightened pin-access layers above, judged by the violations after the first detailed-route iterations, and fewer threads if memory binds.
 - Clock tree: a subtree of its own, or placed branch buffers, for the registers under and beside the prefetch array, measured with scripts/clock_insertion.tcl and scripts/clock_arrival_map.tcl; then hold repair back on.
-- RTL freeze, the whole sign-off run in both modes, its record, the views and the own checks on the routed database wait for a routed run.
+- The fixes listed under each failure class of the sign-off run above.

@@ -2,46 +2,50 @@
 
 Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It takes put requests (a region key, an index array and a count), reads the index array ahead of the payload over a 512-bit AXI4 read master, checks every element's address against the region's bound and write permission, and writes the elements from the 512-bit payload stream to base plus index times size over four 256-bit AXI4 write masters. A completion is returned for every put, in order, once all its writes have been answered. The block is one flat level, `lugger_ise`, in ASAP7, with 22 SRAM macros, a core clock of 960 MHz (A0) and 1.0 GHz after timing ECO (B0).
 
-![placed layout](runs/images/placed.png)
+![routed layout, signal wiring on M5 (green), M6 (orange) and M7 (cyan), run a1](runs/images/routed.png)
 
-The design is **not signed off**. Run a1 (RTL of `62ccaef`) took it through synthesis, placement with scan, the clock tree and a global route without overflow into detailed routing. No GDS or whole sign-off run exists yet, and RTL freeze has not been declared.
+The design is **not signed off**. Run a1 (RTL and flow of `62ccaef`) took it from synthesis to GDS, and the whole sign-off run in both modes on it ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst. Its figures are recorded in `runs/signoff.csv`. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Placement figures in rows marked "CI run" come from commit `075adc4` as CI ran it (flow variant `ci`), before the prefetch array change. Bench, coverage and mutant figures come from `make function` at commit `62ccaef` (the same as at `fe515ab`). Run a1 figures come from the RTL and flow of `62ccaef` (runs/first_full_pass.rst); run a0 figures from the RTL of `14a636c` and flow of `df61064`. Runs and their records are in `runs/`. Placed slack is this project's own timing of the placed database (`make placed-timing`: ideal clocks, placement parasitics, func SDC at the A0 period), and clock tree slack is the flow's own (placement parasitics, 1000 ps), not sign-off figures.
+Placement figures in rows marked "CI run" come from commit `075adc4` as CI ran it (flow variant `ci`), before the prefetch array change. Bench, coverage and mutant figures come from `make function` at commit `62ccaef` (the same as at `fe515ab`). Run a1 figures come from the RTL and flow of `62ccaef` (runs/first_full_pass.rst); sign-off figures are from the whole sign-off run on run a1 at commit `a29e0e8` (the same design files, with patience 4); run a0 figures from the RTL of `14a636c` and flow of `df61064`. Runs and their records are in `runs/`. Placed slack is this project's own timing of the placed database (`make placed-timing`: ideal clocks, placement parasitics, func SDC at the A0 period), and clock tree slack is the flow's own (placement parasitics, 1000 ps), not sign-off figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | +0.3 ps at the flow's 1000 ps after the clock tree, none failing (from -193.5 ps over 1,359 endpoints before repair); -41.7 ps after placement in the CI run of 075adc4 | run a1 |
+| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | sign-off: -142.8 ps at SS on 58 endpoints (func), from clock skew under the prefetch array; TT and FF meet; +0.3 ps at the flow's 1000 ps after the clock tree | run a1, sign-off |
 | core clock, B0 | 1.0 GHz by timing ECO | not run | |
 | fabric clock | 1.05 GHz | +186 ps after placement | CI run of 075adc4 |
 | register-port clock | 100 MHz | +4.5 ns after placement | CI run of 075adc4 |
-| hold at SS and FF | 10 ps uncertainty | not repaired: worst -144.9 ps at the fast corner on the clock tree (D 3,126, SI 2,388, about 2,000 SRAM input pins), flow SDC, placement parasitics | run a1 |
+| hold at SS and FF | 10 ps uncertainty | sign-off: not repaired, worst -169.9 ps, 4,406 endpoints at SS and 7,906 at FF (func) | run a1, sign-off |
 | payload rate, spread indices | at least 60 bytes a cycle | 64.0 | bench test=workload |
 | payload rate, random indices | at least 48 bytes a cycle | 50.5 | bench test=random_index |
 | beat to first awvalid | at most 6 core cycles | 6 | bench test=formats |
-| standard cells | about 50,000 | 102,425 synthesized, 108,314 placed (NUM_LANES 4) | CI run, open item |
+| standard cells | about 50,000 | 100,690 synthesized, 105,733 placed (NUM_LANES 4); cell area 17,945 um2 routed | run a1, open item |
 | macros | 22 | 22 | CI run |
 | outline | rectangle 1.6:1 at 48% starting utilization | 327.2 x 205.5 um (1.59:1), 47.96% at the start, 49.2% placed | run a1, `make check-floorplan` |
 | SLVT share | at most 32% (plan 28% at A0) | 2.3% of placed cells | run a1, `make slvt-share` |
 | scan chains | at most 400 flops, one domain each | 64 chains (58 core, 5 fabric, 1 register port) of 73 to 395 flops, 24,696 flops | run a1 |
-| signal layers | M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow (12 min); detailed route at 35 violations after six iterations (64,071 after the first), still running | run a1 |
-| static IR drop | 3% per rail | not run | |
+| signal layers | M1 to M7, power on M8 and M9 | global route without overflow; detailed route to 3 violations after 64 iterations (4 h 22 min, 48.9 GB); sign-off routing check: 3 M4 spacing misses | run a1 |
+| power | | 203.2 mW on the bench workload (sign-off, SRAM power from Liberty only) | run a1, sign-off |
+| static IR drop | 3% per rail | 16.8% VDD, 24.3% VSS at the register-file macros (runs/excerpts/a1_ir_map.txt) | run a1, sign-off |
 | RTL coverage | 90% of lines and branches | passes | `make function` |
 | RTL coverage, measured | | 99.68% of lines, 99.42% of branches | `make function` |
 | mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 14, 23, 24 and 92 listed below | `make function` |
-| clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | 917 misses at the slow corner and 576 at the fast, on the clock tree with placement parasitics | run a1, `scripts/clock_insertion.tcl` |
+| clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | 844 misses at the slow corner and 661 at the fast on the routed database; sign-off port skew 106.7 ps at SS against 52.1 | run a1 |
 
 ## Status
 
-Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the constraints for both modes; the flow through placement on the designed floorplan with scan stitched, which passes the sign-off tool's early check (constraints, exceptions, taps) and the project's floorplan and SLVT checks; the clock tree stage (SRAM clock pins on the register tree, SDC read again after the tree, scan chains reordered by clock leaf); global routing of the full design without overflow (run a1); the gate-level scan shift and four-state reset simulations, which pass on the clock tree database of run a1.
+Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the constraints for both modes; the flow from synthesis to GDS on the designed floorplan with scan stitched (run a1); a whole sign-off run in both modes on the routed design, recorded in `runs/signoff.csv`, in which lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, power, lvs, corners, parasitics, exceptions, constrained, sdc and goals pass; the gate-level scan shift and four-state reset simulations, which pass on the routed database; the views of the routed block (`make views`).
 
-Open:
-- The design has about twice the specification's planned 50,000 cells (`signoff/pending`). Four lanes is the nearest lane count, and the excess is in the write-channel queues, the index unpacker, the payload distributor and the key cache (runs/first_placement.rst).
-- Detailed routing of run a1 was still running at this commit, at 35 violations after six iterations (64,071 after the first). GDS, IR drop, DRC, LVS, power, the views and a whole sign-off run in both modes have not been made, so nothing is signed off, and RTL freeze is not declared.
-- The clock tree clocks the registers under and beside the prefetch array up to about 100 ps after the rest (fast corner), through long branch wires around the macros. That gives the hold misses above and the clock insertion misses, and hold repair stays off in the flow (`CTS_REPAIR_HOLD = 0`) until the region has a subtree of its own (runs/first_full_pass.rst, run a1).
-- Detailed routing at 8 threads peaks at the machine's 47.8 GB of memory; the run used a swap file.
-- The clock insertion check has been seen to fail on a real tree but not yet to pass. Its test target (`make test-clock-insertion`) and `make views` need the routed database and have not run.
+Open (each failing sign-off check is a row of `signoff/pending`; runs/first_full_pass.rst gives the diagnosis and the fix that follows):
+- The design has about twice the specification's planned 50,000 cells. Four lanes is the nearest lane count, and the excess is in the write-channel queues, the index unpacker, the payload distributor and the key cache (runs/first_placement.rst).
+- Clock tree: the registers under and beside the prefetch array are clocked up to about 100 ps late through long branch wires around the macros. This is behind the hold misses (hold repair is off, `CTS_REPAIR_HOLD = 0`), the setup miss at SS, the port skew and clock slew failures of `clocks`, and the own clock insertion check's 844 misses.
+- Electrical: 476 pins over the slew limit (long scan links of the pass-through and clock branch wires); the flow makes no design-rule repair after the tree in this pass.
+- Equivalence: two header check registers differ from the synthesized netlist; the two pin swaps of the setup repair after the tree are the first suspect, not yet located.
+- RTL correspondence: 93 RTL registers and 73 netlist registers without a partner after synthesis merged or renamed them, which leaves 452 registers unproved or differing.
+- Power grid: 16.8% and 24.3% static drop at the register-file macros, and 798 M8 spacing misses on the grid's narrow M8 straps.
+- Routing: 3 M4 spacing violations beside macro pins; detailed routing at 8 threads needs the machine's whole memory (a swap file was added).
+- RTL freeze is not declared: the rtl correspondence failure may still call for register naming in the RTL.
 - Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents are never read back), 23 and 92 (index_unpack's group numbering, which four lanes never distinguish), 24 (one of the four registered room candidates stuck at no room, which only delays a channel by a cycle and is not seen by the bench's functional checks).
 - B0 has not been started.
 
