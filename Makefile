@@ -81,6 +81,27 @@ function:
 model:
 	$(MAKE) -C model
 
+# proofs that the surviving mutants of index_unpack are equivalent to it,
+# outside continuous integration
+FORMAL_DIR ?= build/formal
+MUTANT_PROOF = MUTANT_DIR=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/mutant tests/formal/mutant.sby
+.PHONY: mutant-proofs test-mutant-proofs
+mutant-proofs:
+	mkdir -p $(FORMAL_DIR)
+	python3 tests/formal/make_mutant.py 22 $(FORMAL_DIR)
+	python3 tests/formal/make_mutant.py 92 $(FORMAL_DIR)
+	status=0; for task in m22 m92; do \
+	  $(MUTANT_PROOF) $$task > $(FORMAL_DIR)/$$task.log 2>&1 || status=1; \
+	  grep -E "summary: (Elapsed clock|failed assertion)|DONE" $(FORMAL_DIR)/$$task.log; \
+	done; exit $$status
+
+# the check must fail on mutant 1, which the testbench kills
+test-mutant-proofs:
+	mkdir -p $(FORMAL_DIR)
+	python3 tests/formal/make_mutant.py 1 $(FORMAL_DIR)
+	$(MUTANT_PROOF) m1 > $(FORMAL_DIR)/m1.log 2>&1; test $$? -eq 2
+	grep -q "failed assertion unpack_miter.out_" $(FORMAL_DIR)/m1.log
+
 # continuous integration: function checks, the flow through placement, the
 # early sign-off check on the placed database and the floorplan check
 ci: function
