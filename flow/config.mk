@@ -71,20 +71,27 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LUGGER_FLOW)grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# clock tree: SRAM clock pins off the tree, SDC read again for the port
-# budgets once the tree is built, then repair at both corners
+# clock tree: SRAM clock pins off the tree, clock gates at the centre of
+# their registers and ungated registers in groups behind a buffer, one tree
+# with the gate-level cells as its sinks, gates balanced after it, SDC read
+# again for the port budgets once the tree is built, then repair
 export PRE_CTS_TCL = $(LUGGER_FLOW)cts_pre.tcl
 export POST_CTS_TCL = $(LUGGER_FLOW)cts_post.tcl
 export LUGGER_SDC = $(LUGGER_FLOW)../constraints/lugger_ise_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export CLOCK_SPLIT_SPAN = 50
-export CLOCK_SPLIT_DIAMETER = 30
-export CLOCK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
-export CLOCK_SPLIT_MOVE = 0
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GROUP_SIZE = 64
+export CLOCK_GROUP_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 30 -distance_between_buffers 100 \
+  -no_insertion_delay -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+export CLOCK_BALANCE_MIN = 10
+export CLOCK_BALANCE_REACH = 25
+export CLOCK_BALANCE_FANOUT = 2
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
-export CTS_REPAIR_HOLD = 1
+# hold is repaired at global route, on global-route parasitics
+export CTS_REPAIR_HOLD = 0
 # Run a1's equivalence check found two header check registers changed after
 # the only two pin swaps of its repair after the tree.
 export SKIP_PIN_SWAP = 1
