@@ -156,6 +156,17 @@ test-clock-insertion:
 	  openroad -threads 4 -exit -no_splash scripts/clock_insertion.tcl > $(INSERTION_DIR)/test.log 2>&1; test $$? -eq 1
 	grep -q "from the mean" $(INSERTION_DIR)/test.log
 
+# clock arrivals of the tree database in 40 um bins, with global-route
+# parasitics, at both corners
+BINS_DIR = build/flow/reports/asap7/lugger_ise/$(FLOW_VARIANT)/clock_bins
+.PHONY: clock-bins
+clock-bins:
+	mkdir -p $(BINS_DIR)
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(FLOW_RESULTS)/4_cts.odb openroad -threads 4 -exit -no_splash scripts/clock_bins.tcl > $(BINS_DIR)/$$corner.log 2>&1 || exit 1; \
+	  grep -E "^(SS|FF) " $(BINS_DIR)/$$corner.log; \
+	done
+
 # SLVT share of the placed cells, against the A0 plan of 28% (the
 # specification's limit is 32%, and B0 may add up to four points)
 .PHONY: slvt-share test-slvt-share

@@ -200,6 +200,48 @@ rst_core_n is the reset of everything on clk_core, the neighbours included. The 
 
 There are two modes. In ``func`` scan_en and scan_mode are 0. In ``shift`` both are 1 and all three clocks run at 10 ns from their own ports. scan_mode holds every synchronized reset inactive and every macro's enables off, and scan_en opens every clock gate through its test enable. Chains hold at most 400 flip-flops and never mix clock domains, so no lockup latch is needed. The chain count of each domain is its flop count over 400, rounded up.
 
+Clock distribution
+------------------
+
+clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock pins over the whole die. About 80% of its registers sit behind a clock gate, each gate clocking one 64-bit slice of a register, a median of 64 flip-flops over about 40 by 18 um. The tree is built so that every register has the same structure above it: one tree from the clock pin to a gate-level cell, the cell, and the cell's own small tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what is done
+     - reason
+   * - gate sizing
+     - every clock gate becomes ICGx4_ASAP7_75t_L
+     - a gate's clock pin stands earlier than its registers by the gate and its subtree, and its enable is timed to that edge; the LVT gate takes about 30 ps at SS into its subtree against 50 ps for the RTL's ICGx1_ASAP7_75t_R
+   * - gate cloning
+     - a gate whose registers number over 64 or spread over more than 100 um (width plus height) is split by location, and each further part gets a clone on the same clock, enable and test enable
+     - 62 of the 294 gates spread over more than 100 um (a lane's select register, the key queue across the array, the pass-through's middle stage of 576 flip-flops over 281 um); 181 clones result
+   * - gate placement
+     - each gate and clone stands at the centre of its registers
+     - placement leaves a gate a median 22 um from its registers, beside its enable logic
+   * - ungated groups
+     - the 5,182 ungated clk_core registers are split by location as the gates' registers are (131 groups), each driven by a BUFx2_ASAP7_75t_R at its centre
+     - the groups give ungated registers the structure of gated ones, so one tree serves both and no delay chain stands at the root
+   * - one tree
+     - the builder's sinks are the gate-level cells (606 on clk_core), clusters of up to 32 sinks within 30 um, buffers at most 100 um apart, and each cell gets its own subtree
+     - see below
+   * - SRAM clock pins
+     - off the tree while it is built, then on the nearest leaf of an ungated group
+     - each macro is clocked with its registers and never through a gate
+   * - balance
+     - on a global route of the tree, each gate whose registers arrive more than 20 ps from their clock's median at SS moves its clock pin: up its branch when late, onto a net of a nearby ungated group's subtree when early (clock gates only), onto a net that has a pin within 25 um and takes no other moved pin
+     - placement parasitics see the straight distance only; a gate of a few registers has no subtree and is early
+   * - hold
+     - repaired at global routing, on global-route parasitics
+     - the tree's arrivals at global routing differ from the placement estimate by tens of picoseconds in the congested south-west
+
+The clustering follows from the clock pins and the register density. An SDFH clock pin is 0.48 to 0.65 fF, so a leaf of 32 registers carries about 19 fF of pins. There are 22,914 clk_core registers on about 50,500 um2 of rows, 0.45 a square micron on average, so 32 registers cover about 70 um2 where they are dense, and a 30 um cluster holds under 100 um of wire (17 fF on M5 and M6) where they are sparse. A BUFx12f_ASAP7_75t_L driving 36 fF has a transition of about 30 ps at TT, half of the 60 ps clock-pin limit, which leaves room for the wire's own delay to the farthest pin. A gate's clock pin is 2.3 fF, four times a flop's, so a leaf of the upper tree with 32 gates would carry 85 fF and reach 65 ps. The builder's leaves there hold at most 22 sinks (about 50 ps), and a smaller cluster size for the upper tree is the fix if that grows. Buffers in the upper tree stand at most 100 um apart: 100 um of M5 (1.9 kohm, 17 fF) adds about 16 ps at its far end.
+
+The tree is estimated with the RC of M5 and M6, where most of it runs, because the platform's clock estimate (51 ohm/um) is 2.7 times M5's resistance. Clock nets route on M4 to M7. Held to M5 to M7, above the macros' obstruction, their horizontal runs had only M6, which the array's crossing data also takes, and global routing overflowed round the array (runs b1 and b3).
+
+The aims are clk_core insertion of about 350 ps at SS, port registers within 5% of the period of their mean at every corner, a clock-pin transition of at most 60 ps at TT, and fewer than about 5,000 hold buffers. The measured figures of each run are in its run record.
+
 Clock-domain crossings
 ----------------------
 
@@ -281,7 +323,7 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
 
 Every port input is captured in a flip-flop near its pin and every output is driven from one, so the inside part of each budget holds only the pin's buffer and wire.
 
-A0 is placed and repaired against a 1.0 ns core period, 41.6 ps inside its 960 MHz sign-off, because the B0 rounds may touch only 4% of the instances (about 2,000 of 50,000). A0 uses at most 28% SLVT cells, four points under the 32% limit, since B0 can add at most four points even if every touched instance becomes SLVT. The SRAM clock pins are taken off the clock tree during clock tree synthesis and joined to the register tree after it, so that each macro is clocked with its flip-flops. The fakeram pins need about 50 ps of hold at every corner.
+A0 is placed and repaired against a 1.0 ns core period, 41.6 ps inside its 960 MHz sign-off, because the B0 rounds may touch only 4% of the A0 database's instances: about 4,000 of the 100,690 cells of the synthesized netlist, a little more once the layout's tree and repair buffers are counted. A0 uses at most 28% SLVT cells, four points under the 32% limit, since B0 can add at most four points even if every touched instance becomes SLVT. The fakeram pins need about 50 ps of hold at every corner.
 
 B0
 --

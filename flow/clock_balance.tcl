@@ -1,10 +1,13 @@
 # Clock gates balanced inside the register tree
 # Every register sits below a gate-level cell (a clock gate, or the buffer of
 # an ungated group, flow/cts_pre.tcl), and the tree is built with these cells
-# as its sinks. Gates whose registers still arrive late against the median
-# of their clock, at the slow corner, move their clock pin up their branch to
-# the ancestor net that best takes back the difference. An ancestor takes at
-# most CLOCK_BALANCE_FANOUT such pins, each with a pin of the net within
+# as its sinks. Gates whose registers arrive late against the median of
+# their clock, at the slow corner, move their clock pin up their branch to
+# the ancestor net that best takes back the difference. Gates whose
+# registers arrive early (a gate of a few registers has no subtree) move it
+# down, onto a net inside an ungated group's subtree. Group buffers never
+# move down, so no move can close a loop. A net takes at most
+# CLOCK_BALANCE_FANOUT such pins, each with a pin of the net within
 # CLOCK_BALANCE_REACH um, so that its own load and stubs stay small.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -101,6 +104,39 @@ foreach inst [$block getInsts] {
   lappend lateness [list $inst [expr {[median $times] - [dict get $reference $clock]}]]
 }
 
+# nets inside the ungated groups' subtrees, for early gates
+set group_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkgroup_* [$inst getName]]} continue
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load $iterm
+      if {[tree_cell [$iterm getInst]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+    if {$load eq ""} continue
+    set time [iterm_arrival $load]
+    if {$time ne ""} { lappend group_nets [list $net $time] }
+  }
+}
+
+proc nearest_pin {net gx gy} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  return $nearest
+}
+
 # latest first
 set added [dict create]
 set moves 0
@@ -133,12 +169,7 @@ foreach entry [lsort -real -decreasing -index 1 $lateness] {
       set net [$upstream getNet]
       set gain [expr {$here - $time}]
       if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $::env(CLOCK_BALANCE_FANOUT)} continue
-      set nearest ""
-      foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-      }
+      set nearest [nearest_pin $net $gx $gy]
       if {$nearest eq "" || $nearest > $reach} continue
       set error [expr {abs($late - $gain)}]
       if {$error < $best_error - 5} {
@@ -146,6 +177,21 @@ foreach entry [lsort -real -decreasing -index 1 $lateness] {
         set best_net $net
         set best_gain $gain
       }
+    }
+  }
+  if {$here ne "" && $late < -$::env(CLOCK_BALANCE_MIN) && [string match ICG* [[$gate getMaster] getName]]} {
+    lassign [$gate getLocation] gx gy
+    foreach candidate $group_nets {
+      lassign $candidate net time
+      if {$net eq [$input getNet]} continue
+      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $::env(CLOCK_BALANCE_FANOUT)} continue
+      set error [expr {abs($late + $time - $here)}]
+      if {$error >= $best_error - 5} continue
+      set nearest [nearest_pin $net $gx $gy]
+      if {$nearest eq "" || $nearest > $reach} continue
+      set best_error $error
+      set best_net $net
+      set best_gain [expr {$here - $time}]
     }
   }
   if {$best_net ne ""} {
@@ -161,6 +207,6 @@ foreach entry [lsort -real -decreasing -index 1 $lateness] {
 if {[llength $before]} {
   utl::info FLW 953 [format "%d gate-level cells, their registers' median arrival against their clock's median: %.1f ps (%.1f to %.1f)" \
     [llength $before] [median $before] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
-  utl::info FLW 954 [format "Moved %d gate clock pins up their branch, estimated after: %.1f ps (%.1f to %.1f)" \
+  utl::info FLW 954 [format "Moved %d gate clock pins, estimated after: %.1f ps (%.1f to %.1f)" \
     $moves [median $after] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 }

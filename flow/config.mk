@@ -80,14 +80,16 @@ export POST_CTS_TCL = $(LUGGER_FLOW)cts_post.tcl
 export LUGGER_SDC = $(LUGGER_FLOW)../constraints/lugger_ise_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_SIZE = 64
+export CLOCK_GATE_SPAN = 100
 export CLOCK_GROUP_SIZE = 64
 export CLOCK_GROUP_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 32 \
   -sink_clustering_max_diameter 30 -distance_between_buffers 100 \
   -no_insertion_delay -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
-export CLOCK_BALANCE_MIN = 10
+export CLOCK_BALANCE_MIN = 20
 export CLOCK_BALANCE_REACH = 25
-export CLOCK_BALANCE_FANOUT = 2
+export CLOCK_BALANCE_FANOUT = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 # hold is repaired at global route, on global-route parasitics
