@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Slack is at the slow corner (SS, 0.63 V, 100 C) with the func SDC at the A0 core period of 1041.6 ps, 5% on-chip variation and 3% setup uncertainty, with ideal clocks and placement parasitics before clock tree synthesis. Area is standard-cell area without macros. The runs are kept in build/flow (not committed) under the variant named in the first column. Each run that decided something has a record beside this file.
+Each row is one run of the flow on the full design. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with the func SDC, 5% on-chip variation and 3% setup uncertainty. The column beside it gives where it was timed: the stage, the parasitics (placement estimates, global route, or extracted at sign-off) and the core period (the A0 period of 1041.6 ps, or the flow's 1000 ps). Area is standard-cell area without macros. The runs are kept in build/flow (not committed) under the variant named in the first column. Each run that decided something has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -9,8 +9,9 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
    * - run
      - commit
      - stage reached
-     - WNS (ps)
-     - TNS (ps)
+     - setup WNS (ps)
+     - timed at
+     - TNS
      - hold
      - overflow
      - DRC
@@ -20,6 +21,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - a242d2d
      - global placement, stopped in scan stitching
      - not timed
+     - 
      - not timed
      - not run
      - GP 0.19
@@ -29,7 +31,8 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
    * - trial2
      - a530cfd
      - detailed placement
-     - -1.2 (global placement)
+     - -1.2
+     - global placement, placement parasitics, 1041.6 ps
      - -1.8
      - not run
      - GP 0.22
@@ -40,6 +43,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - bdb1c41
      - detailed placement
      - -128.3
+     - detailed placement, placement parasitics, 1041.6 ps
      - -4,132
      - not run
      - GP 0.099
@@ -50,6 +54,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 32b7517
      - detailed placement
      - -74.8
+     - detailed placement, placement parasitics, 1041.6 ps
      - -2,293
      - not run
      - GP below 0.10 (the placer's stop)
@@ -60,6 +65,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 075adc4
      - detailed placement
      - -41.7
+     - detailed placement, placement parasitics, 1041.6 ps
      - -3,427 (153 endpoints)
      - not run
      - GP below 0.10 (the placer's stop)
@@ -69,7 +75,8 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
    * - a0
      - 14a636c (RTL), df61064 (flow)
      - global route, stopped unconverged
-     - -66.0 (clock tree, 1000 ps, 11 endpoints)
+     - -66.0 (11 endpoints)
+     - clock tree, placement parasitics, 1000 ps
      - not measured
      - not repaired (8,191 endpoints at the tree)
      - 100 over 86 GCells after 25 iterations
@@ -79,8 +86,9 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
    * - a1
      - 62ccaef
      - GDS; whole sign-off run: SIGNOFF FAIL (8 checks)
-     - -142.8 (sign-off, SS, 58 endpoints); +0.3 at the tree (1000 ps)
-     - -0.84 ns (sign-off, SS)
+     - -142.8 (58 endpoints); +0.3
+     - sign-off, extracted, 1041.6 ps; clock tree, placement parasitics, 1000 ps
+     - -0.84 ns (sign-off)
      - not repaired: -169.9 ps, 4,406 (SS) to 7,906 (FF) endpoints
      - none (global route)
      - 3 router violations (M4); 798 M8.S.1 in the GDS
@@ -89,7 +97,8 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
    * - a2
      - 83af870 (RTL), 241b3c5 (flow)
      - global route, repair stopped (timing far from met)
-     - -105.1 (global route, 1000 ps, 21 endpoints); -27.0 at the tree
+     - -105.1 (21 endpoints); -27.0
+     - global route, global-route parasitics, 1000 ps; clock tree, placement parasitics, 1000 ps
      - -6.5 ns (global route)
      - 15,538 buffers at the tree, -116.0 ps left; -277.0 ps at global route
      - none (global route, 33 minutes)
@@ -98,8 +107,9 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - a2.rst
    * - a3
      - 83af870 (RTL), 9f53d96 (flow); placement of a2
-     - global route (no overflow, 23 minutes), repair running
-     - -41.8 (clock tree, 1000 ps, 7 endpoints)
+     - global route (no overflow, 23 minutes); its repair was stopped with the session
+     - -41.8 (7 endpoints)
+     - clock tree, placement parasitics, 1000 ps
      - -6.1 ns (clock tree)
      - 20,384 buffers at the tree, -36.6 ps left
      - not measured
