@@ -35,6 +35,9 @@ export SYNTH_CANONICALIZE_TCL = $(LUGGER_FLOW)keep_synchronizers.tcl
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT = 1.6
 export FLOORPLAN_MARGIN = 1.08
+# the RTL-freeze outline (run a2's, from 83af870's netlist at 48% and the
+# aspect above): fixed from here on, whatever a later synthesis gives
+export FLOORPLAN_DIE_UM = 327.348 205.470
 export PRE_FLOORPLAN_TCL = $(LUGGER_FLOW)die_size.tcl
 export FOOTPRINT_TCL = $(LUGGER_FLOW)pins.tcl
 export PINS_NORTH = rd_* wr0_* wr1_* wr2_* wr3_*

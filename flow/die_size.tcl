@@ -1,5 +1,10 @@
-# Die and core from the synthesized netlist. Flops are counted at the area of
-# their scan twin (DFFHQNx1 as SDFHx1), since the swap follows the floorplan.
+# Die and core. The outline is fixed at RTL freeze (FLOORPLAN_DIE_UM, the
+# outline that the synthesized netlist of 83af870 gave at 48% utilization and
+# aspect 1.593); no later synthesis moves it. The netlist's cells are still
+# counted, and the report gives the starting utilization that results. Flops
+# are counted at the area of their scan twin (DFFHQNx1 as SDFHx1), since the
+# swap follows the floorplan. Without FLOORPLAN_DIE_UM the outline is derived
+# from the netlist as it was before the freeze.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +44,16 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set margin $::env(FLOORPLAN_MARGIN)
+if {[info exists ::env(FLOORPLAN_DIE_UM)] && $::env(FLOORPLAN_DIE_UM) ne ""} {
+  lassign $::env(FLOORPLAN_DIE_UM) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      error "die size: FLOORPLAN_DIE_UM gives a core of $core_width x $core_height um, off the site grid"
+    }
+  }
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -53,7 +68,7 @@ foreach {name value} [list \
     cell_area_um2 [format %.1f $cell_area] \
     macros $macros \
     macro_area_um2 [format %.1f $macro_area] \
-    utilization_pct $::env(FLOORPLAN_UTILIZATION) \
+    utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] \
     core_area_um2 [format %.1f [expr {$core_width * $core_height}]] \
     core_um [format "%.3f x %.3f" $core_width $core_height] \
     die_um [format "%.3f x %.3f" $die_width $die_height] \
