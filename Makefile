@@ -1,5 +1,5 @@
 NUM_CORES ?= 8
-FLOW_VARIANT ?= a1
+FLOW_VARIANT ?= c1
 FLOW_RESULTS = build/flow/results/asap7/lugger_ise/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
@@ -124,15 +124,20 @@ runs/images/routed.png: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON_EXE) flow/layout_image.py $< $@ 1200 760 M5,M6,M7
 
 # Sign-off of the whole block from a clean checkout: the flow to GDS, the
-# sign-off command with its figures recorded, then the project's own checks.
+# sign-off command with its figures recorded, then the project's own checks;
+# then the B0 timing rounds on that database and the B0 sign-off.
 # Every check runs even when an earlier one fails.
 OWN_CHECKS = check-floorplan slvt-share clock-insertion scan-shift reset-x
 .PHONY: signoff own-checks $(OWN_CHECKS)
 signoff:
 	$(MAKE) layout
 	status=0; \
-	signoff run signoff/lugger_ise.toml -j $(NUM_CORES) --out build/signoff/lugger_ise --record || status=1; \
+	signoff run signoff/lugger_ise.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/lugger_ise --record || status=1; \
 	$(MAKE) -k own-checks GATE_ODB=$(FLOW_RESULTS)/6_final.odb SLVT_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/lugger_ise_b0.toml -D a0=$(FLOW_VARIANT) -D round=round$(ECO_ROUNDS) -j $(NUM_CORES) \
+	  --out build/signoff/lugger_ise_b0 --record || status=1; \
+	openroad -python -exit scripts/slvt_share.py $(ECO_RESULTS)/round$(ECO_ROUNDS)/6_final.odb 32 || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -256,3 +261,56 @@ test-reset-x:
 	  $(GATE_MODELS) > $(GATE_DIR)/test_reset_x/check.log 2>&1; test $$? -eq 1
 	grep -q "wr2_bready is z" $(GATE_DIR)/test_reset_x/check.log
 	grep -q "cpl_valid is x" $(GATE_DIR)/test_reset_x/check.log
+
+# timing ECO rounds for B0 on a routed A0 database, each round starting from
+# the one before and checked against the A0 database
+ECO_FROM ?= $(FLOW_VARIANT)
+ECO_VARIANT ?= b0
+ECO_ROUNDS ?= 1
+ECO_THREADS ?= 4
+ECO_PERIOD ?= 1000
+ECO_START = build/flow/results/asap7/lugger_ise/$(ECO_FROM)
+ECO_RESULTS = build/flow/results/asap7/lugger_ise/$(ECO_VARIANT)
+ECO_DIR ?= $(ECO_RESULTS)/round$(ECO_ROUNDS)
+ECO_ROUND_ODB ?= $(ECO_DIR)/6_final.odb
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ECO_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach cell,fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46,$(ASAP7_DIR)/lef/$(cell).lef)
+ECO_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+.PHONY: eco eco-gds eco-touched test-eco-touched
+
+eco:
+	odb=$(ECO_START)/6_final.odb; spef=$(ECO_START)/6_final.spef; \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  out=$(ECO_RESULTS)/round$$round; mkdir -p $$out; \
+	  ECO_ODB=$$odb ECO_SPEF=$$spef ECO_OUT=$$out ECO_THREADS=$(ECO_THREADS) ECO_PERIOD=$(ECO_PERIOD) \
+	    DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
+	    > $$out/round.log 2>&1 || { grep -E "^(eco|timing)" $$out/round.log; exit 1; }; \
+	  grep -E "^(eco|timing)" $$out/round.log; \
+	  $(MAKE) --no-print-directory eco-gds ECO_DIR=$$out || exit 1; \
+	  $(MAKE) --no-print-directory eco-touched ECO_ROUND_ODB=$$out/6_final.odb || exit 1; \
+	  odb=$$out/6_final.odb; spef=$$out/6_final.spef; \
+	done
+
+# The round's GDS is merged by KLayout from its DEF, as in the flow's final
+# stage. The technology file's LEF paths count from the DEF's real folder, so
+# it is written beside the DEF. A linked DEF loses its vias, with warnings only.
+eco-gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_DIR)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_DIR) --map-files
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lugger_ise -rd in_def=$(ECO_DIR)/6_final.def \
+	  -rd in_files="$(ECO_GDS)" -rd seal_file= -rd out_file=$(ECO_DIR)/6_final.gds \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
+	! grep -m 5 "Invalid via name" $(ECO_DIR)/gds.log
+
+# instances added, removed, resized or moved since A0, against B0's 4%
+eco-touched:
+	openroad -python -exit -no_splash scripts/eco_touched.py $(ECO_START)/6_final.odb $(ECO_ROUND_ODB)
+
+# the check must fail against a limit that no round meets
+test-eco-touched:
+	openroad -python -exit -no_splash scripts/eco_touched.py $(ECO_START)/6_final.odb $(ECO_ROUND_ODB) 0.0001 \
+	  > $(ECO_DIR)/test-eco-touched.log 2>&1; test $$? -eq 1
+	grep -q "A0 instances touched" $(ECO_DIR)/test-eco-touched.log

@@ -4,10 +4,14 @@ design = "design.json"
 # times its default time-out.
 patience = 4
 
+# the flow variant judged (make signoff passes FLOW_VARIANT)
+[vars]
+variant = "c1"
+
 [files]
-synth = "build/flow/results/asap7/lugger_ise/a1/1_2_yosys.v"
-odb = "build/flow/results/asap7/lugger_ise/a1/6_final.odb"
-gds = "build/flow/results/asap7/lugger_ise/a1/6_final.gds"
+synth = "build/flow/results/asap7/lugger_ise/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/lugger_ise/$variant/6_final.odb"
+gds = "build/flow/results/asap7/lugger_ise/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

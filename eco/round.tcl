@@ -1,0 +1,191 @@
+set input $::env(ECO_ODB)
+set out $::env(ECO_OUT)
+set threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
+set period [expr {[info exists ::env(ECO_PERIOD)] ? $::env(ECO_PERIOD) : 1000}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+ord::set_thread_count $threads
+file mkdir $out
+
+# libraries, as the flow reads them for CORNERS = slow fast
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach vt {L R SL} {
+    foreach lib [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+        OA_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib \
+        SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$lib
+    }
+  }
+  foreach macro {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+read_db $input
+
+# func constraints at the B0 period, scan_en left free as in the flow so
+# that shift paths keep their hold repair
+set ::env(SCAN_CONTROLS_FREE) 1
+set clock_tree_built 1
+set clk_core_period $period
+source constraints/lugger_ise_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The flow writes one SPEF, because the platform has one set of extraction
+# rules, so a single file is read for both corners.
+set spef_files $::env(ECO_SPEF)
+if {[llength $spef_files] == 1} {
+  lappend spef_files [lindex $spef_files 0]
+}
+foreach corner {slow fast} spef $spef_files {
+  read_spef -corner $corner $spef
+}
+
+# routing layers, adjustments and wire RC of the flow
+source flow/grt_pre.tcl
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach check {setup hold} min_max {max min} {
+      set worst [sta::worst_slack_scene $scene $min_max]
+      set total [sta::total_negative_slack_scene_cmd $scene $min_max]
+      puts [format "timing %s %s %s: worst %s ps, total %s ps" $label $corner $check \
+        [sta::format_time $worst 1] [sta::format_time $total 1]]
+    }
+  }
+}
+
+report_corners before
+
+# start masters, for the lock and the rerouted nets
+set block [ord::get_db_block]
+set start_master [dict create]
+foreach inst [$block getInsts] {
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Setup is repaired by sizing and threshold swaps alone. Rebuffering builds
+# its trees from the global routes, and those rebuilt from the database's
+# guides miss pins on some nets (RSZ-0074 on run a1's keys.free_slots[2]).
+# Pin swaps are left out, because run a1's only two pin swaps changed two
+# registers in the equivalence check.
+repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal
+
+# Hold is repaired with placement estimates on new and changed nets, and the
+# SPEF read again for the rest. On global-route estimates every hold buffer
+# reran the global router over the whole block, and the first ten had not
+# been placed after 40 minutes (run a1). Hold buffers are capped at 2% of the
+# instances a round, half the budget of all rounds together, and the round
+# goes on with the buffers placed when the cap stops the repair.
+estimate_parasitics -placement
+foreach corner {slow fast} spef $spef_files {
+  read_spef -corner $corner $spef
+}
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -max_buffer_percent 2} message]} {
+  puts "eco: hold repair stopped ($message)"
+}
+report_corners repair
+
+# Cells kept in footprint are locked, so that only new and resized cells
+# move. A change of threshold flavour keeps the footprint and the wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "" stem
+  return $stem
+}
+set locked {}
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_master $name]} {
+    lappend moving $inst
+  } elseif {[footprint [dict get $start_master $name]] ne [footprint [[$inst getMaster] getName]]} {
+    lappend moving $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a new, resized or moved cell
+set rerouted [dict create]
+foreach inst $moving {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $moving] cells placed, [dict size $rerouted] nets to reroute"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# netlists leave out taps and fill, as the flow's do
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+
+# The detailed router takes up every net of the block again, not only the
+# rerouted ones. On run a1 it passed 20 GB in its first iteration with four
+# threads, and the flow's full route peaked at 49 GB with eight. The round
+# stops here unless ECO_ROUTE_GB (25 GB by default) are free.
+set route_memory [expr {[info exists ::env(ECO_ROUTE_GB)] ? $::env(ECO_ROUTE_GB) : 25}]
+set available 0
+foreach line [split [exec cat /proc/meminfo] "\n"] {
+  if {[regexp {^MemAvailable:\s+(\d+)} $line -> kilobytes]} {
+    set available [expr {$kilobytes / 1048576}]
+  }
+}
+if {$available < $route_memory} {
+  puts "eco: detailed route not run, $available GB available and $route_memory GB needed"
+  write_db $out/5_1_grt.odb
+  write_verilog -remove_cells $physical_only $out/5_1_grt.v
+  exit 1
+}
+puts "eco: $available GB available for the detailed route"
+
+detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# parasitics of the routed round
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_corners after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+write_db $out/6_final.odb
+write_verilog -remove_cells $physical_only $out/6_final.v
+
+# the GDS merge reads the DEF, without routing obstructions as in the flow
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $out/6_final.def
