@@ -224,7 +224,7 @@ clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock p
      - the 5,182 ungated clk_core registers are split by location as the gates' registers are (131 groups), each driven by a BUFx2_ASAP7_75t_R at its centre
      - the groups give ungated registers the structure of gated ones, so one tree serves both and no delay chain stands at the root
    * - one tree
-     - the builder's sinks are the gate-level cells (606 on clk_core), clusters of up to 32 sinks within 30 um, buffers at most 100 um apart, and each cell gets its own subtree
+     - the builder's sinks are the gate-level cells (606 on clk_core), clusters of up to 32 sinks within 30 um, buffers at most 50 um apart, and each cell gets its own subtree
      - see below
    * - SRAM clock pins
      - off the tree while it is built, then on the nearest leaf of an ungated group
@@ -236,7 +236,7 @@ clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock p
      - repaired at global routing, on global-route parasitics
      - the tree's arrivals at global routing differ from the placement estimate by tens of picoseconds in the congested south-west
 
-The clustering follows from the clock pins and the register density. An SDFH clock pin is 0.48 to 0.65 fF, so a leaf of 32 registers carries about 19 fF of pins. There are 22,914 clk_core registers on about 50,500 um2 of rows, 0.45 a square micron on average, so 32 registers cover about 70 um2 where they are dense, and a 30 um cluster holds under 100 um of wire (17 fF on M5 and M6) where they are sparse. A BUFx12f_ASAP7_75t_L driving 36 fF has a transition of about 30 ps at TT, half of the 60 ps clock-pin limit, which leaves room for the wire's own delay to the farthest pin. A gate's clock pin is 2.3 fF, four times a flop's, so a leaf of the upper tree with 32 gates would carry 85 fF and reach 65 ps. The builder's leaves there hold at most 22 sinks (about 50 ps), and a smaller cluster size for the upper tree is the fix if that grows. Buffers in the upper tree stand at most 100 um apart: 100 um of M5 (1.9 kohm, 17 fF) adds about 16 ps at its far end.
+The clustering follows from the clock pins and the register density. An SDFH clock pin is 0.48 to 0.65 fF, so a leaf of 32 registers carries about 19 fF of pins. There are 22,914 clk_core registers on about 50,500 um2 of rows, 0.45 a square micron on average, so 32 registers cover about 70 um2 where they are dense, and a 30 um cluster holds under 100 um of wire (17 fF on M5 and M6) where they are sparse. A BUFx12f_ASAP7_75t_L driving 36 fF has a transition of about 30 ps at TT, half of the 60 ps clock-pin limit, which leaves room for the wire's own delay to the farthest pin. A gate's clock pin is 2.3 fF, four times a flop's, so a leaf of the upper tree with 32 gates would carry 85 fF and reach 65 ps. The builder's leaves there hold at most 22 sinks (about 50 ps), and a smaller cluster size for the upper tree is the fix if that grows. Buffers in the upper tree stand at most 50 um apart. A straight 100 um of M5 (1.9 kohm, 17 fF) would add about 16 ps at its far end, but branch nets whose pins lie in the prefetch array's channels are routed up and round over the macros, up to 2.4 times their Steiner length (run c1: 238 um of route for about 115 um, 43 to 58 ps), so 100 um spacing left the south-west quadrant 45 to 75 ps late at SS. At 50 um a net detoured by a factor of two stays near 100 um. The builder adds no non-default rule to the clock nets, because the incremental global route of timing repair stops on the double-spaced root nets (GRT-0183, run c1).
 
 The tree is estimated with the RC of M5 and M6, where most of it runs, because the platform's clock estimate (51 ohm/um) is 2.7 times M5's resistance. Clock nets route on M4 to M7. Held to M5 to M7, above the macros' obstruction, their horizontal runs had only M6, which the array's crossing data also takes, and global routing overflowed round the array (runs b1 and b3).
 

@@ -87,9 +87,13 @@ export CLOCK_GATE_SIZE = 64
 export CLOCK_GATE_SPAN = 100
 export CLOCK_GROUP_SIZE = 64
 export CLOCK_GROUP_BUFFER = BUFx2_ASAP7_75t_R
+# buffers at most 50 um apart, since branch nets in the array's channels are
+# routed up to 2.4 times their length (run c1); no non-default rule, since
+# the incremental global route of repair stops on it (GRT-0183, run c1)
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 32 \
-  -sink_clustering_max_diameter 30 -distance_between_buffers 100 \
-  -no_insertion_delay -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+  -sink_clustering_max_diameter 30 -distance_between_buffers 50 \
+  -no_insertion_delay -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+  -apply_ndr none
 export CLOCK_BALANCE_MIN = 20
 export CLOCK_BALANCE_REACH = 25
 export CLOCK_BALANCE_FANOUT = 1
