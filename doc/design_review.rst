@@ -127,7 +127,7 @@ Second review
 Clock tree review
 -----------------
 
-The clock distribution was reviewed against the requirements and the plan after its first full run (run b2), by working its cases through the scripts and the run's reports. Results are those of run b2 (runs/b2.rst) and of run c1, the first full run of the current tree.
+The clock distribution was reviewed against the requirements and the plan after its first full run (run b2), by working its cases through the scripts and the run's reports. Results are those of run b2 (runs/b2.rst) and of runs c1 to c3 (runs/c1.rst), which take a new synthesis of the frozen RTL through the current tree to global routing.
 
 .. list-table::
    :header-rows: 1
@@ -142,37 +142,37 @@ The clock distribution was reviewed against the requirements and the plan after 
      - high
      - With global-route parasitics the south-west registers, the header and completion port registers among them, arrive 53 to 63 ps after the die's median at FF (run b2), beyond the 5% window of port skew, and the 0 ps minimum input delay counted from the mean then fails hold at every such port.
      - Gates balanced on a global route of the tree (CT-03), with gates cloned by location (CT-02).
-     - scripts/clock_bins.tcl on run c1's tree: not yet measured (run c1)
+     - scripts/clock_bins.tcl with global-route parasitics: run c1's bins at 0,0 and 40,0 were 54 to 56 ps after the die's median at FF; run c3's 42 to 44 ps at FF and 40 ps at SS (runs/c1.rst). Open until the sign-off clocks check runs on a routed database.
    * - CT-02
      - high
      - 62 of 294 gates have registers spread over more than 100 um; a key-queue leaf net crosses the array and the pass-through's middle stage spans 281 um, so no single gate position serves them.
      - Gates split by location into parts of at most 64 registers within 100 um, each further part with a clone of the gate (181 clones).
-     - run c1's clock tree step; not yet measured (run c1)
+     - run c1's clock tree step: 181 clones (FLW-0945).
    * - CT-03
      - high
      - The balance step read placement parasitics, which the global route does not keep, and could only move late gates.
      - The balance reads a global route of the tree in the clock tree step, and moves early gates as well.
-     - run c1: not yet measured (run c1)
+     - run c3: 46 gate clock pins moved; the balance cannot reach a region whose nets are all late (run c1's south-west), which CT-11 answers.
    * - CT-04
      - medium
      - Five gates clock a single register and have no subtree (CTS-0041), so their registers are early by the subtree's depth.
      - Early gates move down onto a net of a nearby ungated group's subtree.
-     - run c1: not yet measured (run c1)
+     - run c3: the earliest estimated registers went from -91.0 to -54.3 ps against their clock's median (FLW-0953/0954).
    * - CT-05
      - medium
      - The pass-through's middle gate clocks 576 registers over 281 um, so the clk_fabric ports of the east and west columns cannot both be near their mean.
      - Cloning by location (CT-02).
-     - run c1: not yet measured (run c1)
+     - run c1: the stage is cloned with the other gates; the clk_fabric port registers' spread is not yet measured.
    * - CT-06
      - medium
      - wr3_wready reaches the enable of channels[3].channel.w_skid_register's gates, whose clock pins stand about 130 ps before the register mean from which the port budget counts, so about 370 ps of the 521 ps remain (-21.7 ps at 1000 ps after the tree in run b2).
      - The gates at their registers, LVT gates of four times the drive, and repair at global route. The RTL stays frozen.
-     - run b2 at global route after repair: setup +0.2 ps at 1000 ps on every endpoint; run c1: not yet measured (run c1)
+     - run b2 at global route after repair: setup +0.2 ps at 1000 ps on every endpoint; run c3 at global route after repair: +0.1 ps at 1000 ps on every endpoint (2,266 failing before repair)
    * - CT-07
      - medium
      - Insertion at SS is 409 ps at the median with global-route parasitics (aim about 350), and 5% on-chip variation on the non-common path then costs about 20 ps a side of every hold check at SS.
      - Open. The tree has three to four buffer levels above the gates and two below, and fewer levels above need larger clusters of gates.
-     - run b2: 409.3 ps at SS, 256.7 ps at FF (runs/excerpts/b2_grt_clock.txt)
+     - run b2: 409.3 ps at SS, 256.7 ps at FF (runs/excerpts/b2_grt_clock.txt); run c3: 392.6 ps at SS, 234.6 ps at FF (runs/excerpts/c3_grt_clock.txt)
    * - CT-08
      - low
      - Recursive halving gave ungated groups of 40 or 41 registers, not 64, and one group of about 72 by 88 um.
@@ -183,3 +183,13 @@ The clock distribution was reviewed against the requirements and the plan after 
      - The leaf derivation counted flop clock pins only, but the upper tree's sinks are gate clock pins of 2.3 fF, and a full cluster of 32 would reach 65 ps at TT.
      - The derivation in the specification names the limit; the built leaves hold at most 22 gates.
      - run b2's clock tree step: largest leaf fanout 22
+   * - CT-10
+     - high
+     - The builder gives each tree's root net a double-spaced non-default rule, and the incremental global route of timing repair stopped on one (GRT-0183, run c1), so no database of the tree could be repaired at global routing.
+     - The tree is built with -apply_ndr none.
+     - run c3: repair at global routing ran through setup and into hold.
+   * - CT-11
+     - high
+     - With buffers up to 100 um apart, the branch nets whose pins lie in the array's channels were routed up to 2.4 times their Steiner length, and the south-west quadrant's third-level buffers took their input 45 to 75 ps after the other six (run c1).
+     - Buffers at most 50 um apart.
+     - run c3: the south-west bins 40 to 44 ps after the median (from 54 to 78), the latest register at FF 311.5 ps (from 382.2).

@@ -116,3 +116,69 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - not run
      - not measured
      - a2.rst
+   * - b1, b3
+     - 83af870 (RTL), 9334c11 with clock layers M5 to M7; placement of a3
+     - global route, stopped (overflow 1,497 and 763 GCells at the 25th extra iteration)
+     - not timed
+     - 
+     - not timed
+     - not run
+     - 1,497 (b1), 763 (b3)
+     - not run
+     - not measured
+     - b2.rst
+   * - b2
+     - 83af870 (RTL), 9334c11 (flow); placement of a3
+     - global route (no overflow, 11 min 45 s); hold repair stopped after about 65 minutes
+     - +0.2
+     - global route after repair, global-route parasitics, 1000 ps
+     - 0 after repair (1,147 endpoints before)
+     - 7,776 endpoints, worst -133.7 ps before repair; -107.5 ps, -55.6 ns when stopped
+     - none
+     - not run
+     - not measured
+     - b2.rst
+   * - b4
+     - 83af870 (RTL), e51708f (flow); placement of a3
+     - clock tree; global route cut off with the machine
+     - +0.7
+     - clock tree, placement parasitics, 1000 ps
+     - 0
+     - not measured
+     - not measured
+     - not run
+     - not measured
+     - b2.rst
+   * - c1
+     - 83af870 (RTL), e51708f (flow)
+     - global route (no overflow); repair stopped by GRT-0183 in its setup pass
+     - +0.7; -215.6 (1,427 endpoints)
+     - clock tree, placement parasitics, 1000 ps; global route before repair, global-route parasitics, 1000 ps
+     - 0 at the tree
+     - not measured
+     - none (1,831,381 um)
+     - not run
+     - not measured
+     - c1.rst
+   * - c2
+     - 83af870 (RTL), tree without non-default rules; placement of c1
+     - global route; hold repair stopped (superseded by c3)
+     - +0.8
+     - global route after repair, global-route parasitics, 1000 ps
+     - 0 after repair (1,360 endpoints before)
+     - 7,377 endpoints, worst -248.8 ps before repair
+     - none
+     - not run
+     - not measured
+     - c1.rst
+   * - c3
+     - 83af870 (RTL), 51420e2 (flow); placement of c1
+     - global route, hold repair running
+     - +0.1
+     - global route after repair, global-route parasitics, 1000 ps
+     - 0 after repair (2,266 endpoints, -151.6 ps before)
+     - 7,279 endpoints, worst -141.4 ps, -106.9 ns before repair
+     - none (1,814,409 um)
+     - not run
+     - not measured
+     - c1.rst

@@ -2,51 +2,51 @@
 
 Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It takes put requests (a region key, an index array and a count), reads the index array ahead of the payload over a 512-bit AXI4 read master, checks every element's address against the region's bound and write permission, and writes the elements from the 512-bit payload stream to base plus index times size over four 256-bit AXI4 write masters. A completion is returned for every put, in order, once all its writes have been answered. The block is one flat level, `lugger_ise`, in ASAP7, with 22 SRAM macros, a core clock of 960 MHz (A0) and 1.0 GHz after timing ECO (B0).
 
-![routed layout, signal wiring on M5 (green), M6 (orange) and M7 (cyan), run a1](runs/images/routed.png)
+![routed layout of run a1 (before RTL freeze), signal wiring on M5 (green), M6 (orange) and M7 (cyan)](runs/images/routed.png)
 
-The design is **not signed off**. Run a1 (RTL and flow of `62ccaef`) took it from synthesis to GDS, and the whole sign-off run in both modes on it ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst. Its figures are recorded in `runs/signoff.csv`. RTL freeze is declared at commit `83af870` (runs/a2.rst), after the register changes that run a1's rtl check called for. From then on an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/` or `doc/design_review.rst`. Runs a2 and a3 of the frozen RTL, with a new power grid and a split clock tree, have reached global routing; their timing there is not yet near the target, so they have not been routed in detail (runs/a2.rst).
+The design is **not signed off**. The only whole sign-off run was made on run a1 (RTL and flow of `62ccaef`, before RTL freeze) and ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst; its figures are in `runs/signoff.csv`. RTL freeze is at commit `83af870` (runs/a2.rst). The frozen RTL has not yet been routed in detail: runs a2, a3, b1 to b4 and c1 to c3 took it to global routing with successive clock tree designs (runs/a2.rst, runs/b2.rst, runs/c1.rst), and the current flow (commit `51420e2`, run c3) meets setup at the flow's 1000 ps at global routing after repair, with hold repair there still running when these figures were taken. B0's timing-ECO rounds are written (`eco/round.tcl`, `make eco`) but have not run, since no routed A0 database of the frozen RTL exists.
 
 ## Targets and measured results
 
-Placement figures in rows marked "CI run" come from commit `075adc4` as CI ran it (flow variant `ci`), before the prefetch array change. Bench, coverage and mutant figures come from `make function` at commit `83af870`, the frozen RTL. Run a1 figures come from the RTL and flow of `62ccaef` (runs/first_full_pass.rst); sign-off figures are from the whole sign-off run on run a1 at commit `a29e0e8` (the same design files, with patience 4); run a0 figures from the RTL of `14a636c` and flow of `df61064`. Runs and their records are in `runs/`. Placed slack is this project's own timing of the placed database (`make placed-timing`: ideal clocks, placement parasitics, func SDC at the A0 period), and clock tree slack is the flow's own (placement parasitics, 1000 ps), not sign-off figures.
+Each figure names its run and where it was measured. Run a1 figures come from the RTL and flow of `62ccaef` (runs/first_full_pass.rst); its sign-off figures from the whole sign-off run at commit `a29e0e8` (the same design files, with patience 4). Runs c1 and c3 are the frozen RTL of `83af870` with the flow of `e51708f` (c1) and `51420e2` (c3, run c1's placement with the current clock tree step), runs/c1.rst. Bench, coverage and mutant figures come from `make function` at `83af870`. Flow slack figures are the flow's own (not sign-off), at the flow's 1000 ps; sign-off figures are at the A0 period of 1041.6 ps.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | sign-off: -142.8 ps at SS on 58 endpoints (func), from clock skew under the prefetch array; TT and FF meet; +0.3 ps at the flow's 1000 ps after the clock tree | run a1, sign-off |
-| core clock, B0 | 1.0 GHz by timing ECO | not run | |
-| fabric clock | 1.05 GHz | +186 ps after placement | CI run of 075adc4 |
-| register-port clock | 100 MHz | +4.5 ns after placement | CI run of 075adc4 |
-| hold at SS and FF | 10 ps uncertainty | sign-off: not repaired, worst -169.9 ps, 4,406 endpoints at SS and 7,906 at FF (func) | run a1, sign-off |
+| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | run c3: +0.1 ps at 1000 ps at global routing after repair (global-route parasitics; -151.6 ps on 2,266 endpoints before it); run a1 sign-off: -142.8 ps on 58 endpoints | runs c3 (flow), a1 (sign-off) |
+| core clock, B0 | 1.0 GHz by timing ECO | not run: the rounds need a routed A0 database | |
+| fabric clock | 1.05 GHz | +186 ps after placement | CI run of `075adc4` |
+| register-port clock | 100 MHz | +4.5 ns after placement | CI run of `075adc4` |
+| hold at SS and FF | 10 ps uncertainty | run c3 at global routing: 7,279 endpoints, worst -141.4 ps before repair; repair running (runs/c1.rst); run a1 sign-off: not repaired, worst -169.9 ps | runs c3, a1 |
+| clock insertion, clk_core | plan: about 350 ps at SS | run c3, global-route parasitics: median 392.6 ps at SS (334.1 to 521.1), 234.6 ps at FF (199.7 to 311.5) | run c3, runs/excerpts/c3_grt_clock.txt |
+| port registers against their mean | within 5% of the period (sign-off clocks check, 52.1 ps) | run c3, global-route parasitics: the header and completion port registers' 40 um bins 40 to 44 ps after the die's median at SS and FF; not yet measured by the sign-off check; run a1 sign-off: 106.7 ps | runs c3, a1 |
 | payload rate, spread indices | at least 60 bytes a cycle | 64.0 | bench test=workload |
 | payload rate, random indices | at least 48 bytes a cycle | 50.5 | bench test=random_index |
 | beat to first awvalid | at most 6 core cycles | 6 | bench test=formats |
-| standard cells | about 50,000 | 100,690 synthesized, 105,733 placed (NUM_LANES 4); cell area 17,945 um2 routed | run a1, open item |
-| macros | 22 | 22 | CI run |
-| outline | rectangle 1.6:1 at 48% starting utilization | 327.2 x 205.5 um (1.59:1), 47.96% at the start, 49.2% placed | run a1, `make check-floorplan` |
+| standard cells | requirements: about 50,000; plan (corrected): about 100,000 synthesized at NUM_LANES 4 | 100,894 synthesized (run c1's synthesis report), 112,316 after the clock tree (run c1) | run c1 |
+| macros | 22 | 22 | run c1 |
+| outline | rectangle 1.6:1 at 48% starting utilization; fixed at RTL freeze, at most 67,300 um2 | 327.348 x 205.470 um (67,260 um2, 1.59:1), 47.97% at the start | run c1 (flow/die_size.tcl) |
 | SLVT share | at most 32% (plan 28% at A0) | 2.3% of placed cells | run a1, `make slvt-share` |
-| scan chains | at most 400 flops, one domain each | 64 chains (58 core, 5 fabric, 1 register port) of 73 to 395 flops, 24,696 flops | run a1 |
-| signal layers | M1 to M7, power on M8 and M9 | global route without overflow; detailed route to 3 violations after 64 iterations (4 h 22 min, 48.9 GB); sign-off routing check: 3 M4 spacing misses | run a1 |
+| scan chains | at most 400 flops, one domain each | 64 chains of at most 400 flops, 24,690 flops | run c1 |
+| signal layers | M1 to M7, power on M8 and M9 | run c3: global route without overflow (1,814,409 um); run a1: detailed route to 3 violations after 64 iterations (4 h 22 min, 48.9 GB) | runs c3, a1 |
 | power | | 203.2 mW on the bench workload (sign-off, SRAM power from Liberty only) | run a1, sign-off |
-| static IR drop | 3% per rail | 16.8% VDD, 24.3% VSS at the register-file macros (runs/excerpts/a1_ir_map.txt); with the grid of `241b3c5` on run a1's wiring, 2.54% and 1.69% (sign-off ir check, runs/a2.rst) | run a1, sign-off |
-| RTL coverage | 90% of lines and branches | passes | `make function` |
-| RTL coverage, measured | | 99.68% of lines, 99.42% of branches | `make function` |
+| static IR drop | 3% per rail | run a1: 16.8% VDD, 24.3% VSS (runs/excerpts/a1_ir_map.txt); the current grid on run a1's wiring: 2.54% and 1.69% (sign-off ir check, runs/a2.rst); no routed run has the current grid | run a1 |
+| RTL coverage | 90% of lines and branches | 99.68% of lines, 99.42% of branches | `make function` at `83af870` |
 | mutants | 85% of all, 70% in control | 28 of 30 (93%), 19 of 20 in control (95%); survivors 14, 22 and 92 listed below | `make function` at `83af870` |
-| clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | 844 misses at the slow corner and 661 at the fast on the routed database; sign-off port skew 106.7 ps at SS against 52.1 | run a1 |
+| clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | run a1: 844 misses at the slow corner and 661 at the fast; not yet run on a database of the current tree | run a1 |
 
 ## Status
 
-Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870`; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the constraints for both modes; the flow from synthesis to GDS on the designed floorplan with scan stitched (run a1); a whole sign-off run in both modes on the routed design, recorded in `runs/signoff.csv`, in which lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, power, lvs, corners, parasitics, exceptions, constrained, sdc and goals pass; the gate-level scan shift and four-state reset simulations, which pass on the routed database; the views of the routed block (`make views`).
+Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870`; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS (run a1), with the outline now fixed at the RTL-freeze dimensions; the clock distribution of the specification's Clock distribution section (gates sized, cloned and placed at their registers, ungated groups, one tree, balance on a global route), judged at global routing in runs b2 and c1 to c3; a whole sign-off run in both modes on run a1; the gate-level scan shift and four-state reset simulations, which pass on run a1's routed database; the views of a routed block (`make views`).
 
-Open (each failing sign-off check is a row of `signoff/pending`; runs/first_full_pass.rst gives the diagnosis and the fix that follows):
-- The design has about twice the specification's planned 50,000 cells. Four lanes is the nearest lane count, and the excess is in the write-channel queues, the index unpacker, the payload distributor and the key cache (runs/first_placement.rst).
-- Clock tree: in run a1 the registers under and beside the prefetch array were clocked up to about 100 ps late through long branch wires around the macros, which is behind the hold misses (hold repair was off), the setup miss at SS, the port skew and clock slew failures of `clocks`, and the own clock insertion check's 844 misses. The flow now splits such branch nets by location (flow/clock_split.tcl) and repairs hold after the tree. On run a3's tree this left -36.6 ps of hold after 20,384 hold buffers, but with global-route parasitics run a2's tree read -105 ps of setup and -277 ps of hold, run a3's tree -159 ps of hold with the south-west registers about 100 ps late, and the clock insertion check still misses (runs/a2.rst). The long branch nets of that region detour around the array in global routing.
-- Electrical: 476 pins over the slew limit in run a1 (long scan links of the pass-through and clock branch wires). The flow now repairs design rules after the scan reorder and at global route.
-- Equivalence: two header check registers of run a1 differ from the synthesized netlist; the two pin swaps of the setup repair after the tree are the first suspect, not located. The flow now repairs without pin swaps, and no routed run has checked that yet.
-- RTL correspondence: in run a1, 93 RTL registers and 73 netlist registers had no partner after synthesis merged or renamed them, which left 452 registers unproved or differing. The RTL of `83af870` answers every group of them, and the rtl check on its synthesized netlist proves all 25,323 registers (runs/a2.rst), but no routed database of that RTL has been signed off yet.
-- Power grid: run a1's grid dropped 16.8% and 24.3% at the register-file macros and broke M8 spacing 798 times. The grid now has M5 straps, register-file macro grids and 1.6 um M8 straps; on run a1's wiring with this grid the sign-off ir check passes at 2.54% and 1.69%, but no routed run has it yet.
-- Routing: 3 M4 spacing violations beside macro pins; detailed routing at 8 threads needs the machine's whole memory (a swap file was added).
-- Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents no output reads back), 22 and 92 (index_unpack's group numbering, which four lanes never distinguish; a proof on index_unpack alone found both equivalent to the design). The room-choice mutant of wr_chan, a survivor before, is caught by the formats run since `83af870`.
-- B0 has not been started.
+Open (each failing sign-off check is a row of `signoff/pending`):
+- No routed database of the frozen RTL. Run c3 is at global routing with hold repair running; detailed routing, sign-off and the own checks on it have not run. Detailed routing of run a1 took 4 h 22 min and 48.9 GB at 8 threads; the cause has not been measured on a run of the current flow, whose global route keeps more of M2 to M4 free.
+- Clock tree: insertion at SS is 392.6 ps at the median against the aim of about 350, and the south-west port registers are about 40 ps after the die's median (runs/c1.rst). Hold at global routing starts from 7,279 endpoints (run c3); the hold buffer count and the classes of hold fix are not yet measured on a finished repair. One endpoint, prefetch.g_bank[0].poison[35]'s scan input, stayed at -102.9 ps through the repair's first 1,700 iterations.
+- Equivalence and RTL correspondence: run a1's failures (two header check registers; 452 registers behind merged names) are answered by repair without pin swaps and by the RTL of `83af870`, whose synthesized netlist the rtl check proves in full (runs/a2.rst); neither is proved on a routed database yet.
+- Power grid and DRC: run a1's 16.8% and 24.3% drop and 798 M8.S.1 edges are answered by the current grid, which passes the ir check at 2.54% and 1.69% on run a1's wiring only.
+- Electrical: 476 pins over the slew limit in run a1; the flow now repairs design rules after the scan reorder and at global routing.
+- B0: the ECO round script, the instance-count check (`scripts/eco_touched.py`, seen to fail at 43.1% on run c1's tree against its placement) and the B0 sign-off configuration are written; no round has run.
+- The design has about twice the requirements' estimate of 50,000 cells; the plan's corrected size is about 100,000 at NUM_LANES 4 (runs/first_placement.rst).
+- Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents no output reads back), 22 and 92 (index_unpack's group numbering, which four lanes never distinguish). `make mutant-proofs` proves 22 and 92 equivalent to index_unpack by k-induction (SymbiYosys, depth 6), under the assumptions written in tests/formal/mutant.sby: reset in the first cycle, scan_en low, no push while put_room is low, and the clock gate replaced by an enable flop. It covers index_unpack alone, and runs outside CI (about five minutes); `make test-mutant-proofs` shows the proof failing on mutant 1.
 
 ## Building and testing
 
@@ -54,13 +54,13 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off tool's lock, design, bench, coverage and mutant checks, the reference model's tests, the flow from synthesis through placement on the full design, the sign-off tool's early check on the placed database, and the floorplan and SLVT share checks, each with a case that must fail. It takes about 35 minutes on 8 cores, most of it in placement of the full design.
+It runs the sign-off tool's lock, design, bench, coverage and mutant checks, the reference model's tests, the flow from synthesis through placement on the full design, the sign-off tool's early check on the placed database, and the floorplan and SLVT share checks, each with a case that must fail. It takes about 25 minutes on 8 cores, most of it in placement of the full design.
 
-Other targets: `make model` runs the two Murphi models of the ordering protocol (about four minutes, outside CI). `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into `build/flow/`, and `make layout` builds whatever is missing up to GDS. `make signoff` runs the flow to GDS, the sign-off tool on the whole design with `--record`, and the project's own checks (floorplan, SLVT share, clock insertion, scan shift, reset), each of which also has a `test-` target that must fail. `make views` writes GDS, abstract LEF, a Liberty view for each corner in a session of its own, netlist, SPEF and SDC into `build/views/`.
+Other targets: `make model` runs the two Murphi models of the ordering protocol (about four minutes, outside CI). `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into `build/flow/`, and `make layout` builds whatever is missing up to GDS. `make signoff` runs the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise), the sign-off tool on the whole design with `--record`, and the project's own checks (floorplan, SLVT share, clock insertion, scan shift, reset), each of which also has a `test-` target that must fail; it then runs the B0 rounds (`make eco`) and signs off B0 with `signoff/lugger_ise_b0.toml`. `make eco` runs the timing-ECO rounds alone on an existing routed A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics. `make mutant-proofs` and `make test-mutant-proofs` run the proofs of the mutant survivors (outside CI). `make views` writes GDS, abstract LEF, a Liberty view for each corner in a session of its own, netlist, SPEF and SDC into `build/views/`.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off tool, which judges every result), OpenROAD-flow-scripts with OpenROAD and Yosys (with its slang front end), Verilator, Icarus Verilog, Rumur (Debian package rumur, `make model` only), Python 3 with pytest, KLayout's Python module for the layout pictures, and the ASAP7 kit as installed with the flow. Nothing of the kit is copied into the repository.
+The project needs the machine's `signoff` command (the sign-off tool, which judges every result), OpenROAD-flow-scripts with OpenROAD and Yosys (with its slang front end), Verilator, Icarus Verilog, Rumur (Debian package rumur, `make model` only), SymbiYosys with Yices (`make mutant-proofs` only), Python 3 with pytest, KLayout's Python module for the layout pictures, and the ASAP7 kit as installed with the flow. Nothing of the kit is copied into the repository.
 
 ## Contents
 
@@ -72,7 +72,8 @@ The project needs the machine's `signoff` command (the sign-off tool, which judg
 | `model/` | Murphi models of the ordering protocol |
 | `tb/`, `refmodel/`, `tests/` | testbench, Python reference model, generated cases and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | flow configuration and hook scripts (floorplan, macros, pins, power grid, scan) |
+| `flow/` | flow configuration and hook scripts (floorplan, macros, pins, power grid, scan, clock tree) |
+| `eco/` | the B0 timing-ECO round |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `scripts/` | the project's own checks: floorplan, SLVT share, clock insertion, gate-level scan shift and reset, power source points |
+| `scripts/` | the project's own checks: floorplan, SLVT share, clock insertion, gate-level scan shift and reset, power source points, ECO instance count; clock arrival bins and hold-buffer classes |
 | `runs/` | table of runs and a record of each run that decided something |
