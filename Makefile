@@ -161,6 +161,16 @@ test-clock-insertion:
 	  openroad -threads 4 -exit -no_splash scripts/clock_insertion.tcl > $(INSERTION_DIR)/test.log 2>&1; test $$? -eq 1
 	grep -q "from the mean" $(INSERTION_DIR)/test.log
 
+# the same check on a database of the global-route stage, with its routes
+.PHONY: clock-insertion-grt
+clock-insertion-grt:
+	mkdir -p $(INSERTION_DIR)/grt
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner LIMIT_PS=30 ODB=$(FLOW_RESULTS)/5_1_grt.odb GLOBAL_ROUTE=1 \
+	    openroad -threads 4 -exit -no_splash scripts/clock_insertion.tcl > $(INSERTION_DIR)/grt/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(clk_|FAIL|clock insertion)" $(INSERTION_DIR)/grt/$$corner.log | grep -v " macro " ; \
+	done; exit $$status
+
 # clock arrivals of the tree database in 40 um bins, with global-route
 # parasitics, at both corners
 BINS_DIR = build/flow/reports/asap7/lugger_ise/$(FLOW_VARIANT)/clock_bins

@@ -13,6 +13,11 @@ foreach lib [concat [glob $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_*.lib*] 
 read_db $::env(ODB)
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+  # a database from the global-route stage, with the routes it stores
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  source flow/layer_rc.tcl
+  estimate_parasitics -global_routing
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
