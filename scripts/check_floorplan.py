@@ -44,15 +44,17 @@ def fail(message):
 def read_settings(path):
     settings = {}
     with open(path) as config:
-        for line in config:
-            line = line.split("#")[0].strip()
-            if not line or line.startswith(("ifeq", "endif", "else")) or ":=" in line and "shell" in line:
-                continue
-            match = re.match(r"^(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*)$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip()
-            elif not re.match(r"^[A-Z_]+\s*:?=", line):
-                raise ValueError(f"{path}: cannot read '{line}'")
+        text = config.read()
+    # make's continuation lines are one setting
+    for line in re.sub(r"\\\n", " ", text).splitlines():
+        line = line.split("#")[0].strip()
+        if not line or line.startswith(("ifeq", "endif", "else")) or ":=" in line and "shell" in line:
+            continue
+        match = re.match(r"^(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+        elif not re.match(r"^[A-Z_]+\s*:?=", line):
+            raise ValueError(f"{path}: cannot read '{line}'")
     return settings
 
 
