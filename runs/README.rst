@@ -173,11 +173,11 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - c1.rst
    * - c3
      - 83af870 (RTL), 51420e2 (flow); placement of c1
-     - global route, hold repair running
+     - global route; hold repair not ended after 2 h 15 min
      - +0.1
      - global route after repair, global-route parasitics, 1000 ps
      - 0 after repair (2,266 endpoints, -151.6 ps before)
-     - 7,279 endpoints, worst -141.4 ps, -106.9 ns before repair
+     - 7,279 endpoints, worst -141.4 ps, -106.9 ns before repair; -102.9 ps, -22.9 ns after 2 h 15 min
      - none (1,814,409 um)
      - not run
      - not measured

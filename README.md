@@ -4,7 +4,7 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![routed layout of run a1 (before RTL freeze), signal wiring on M5 (green), M6 (orange) and M7 (cyan)](runs/images/routed.png)
 
-The design is **not signed off**. The only whole sign-off run was made on run a1 (RTL and flow of `62ccaef`, before RTL freeze) and ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst; its figures are in `runs/signoff.csv`. RTL freeze is at commit `83af870` (runs/a2.rst). The frozen RTL has not yet been routed in detail: runs a2, a3, b1 to b4 and c1 to c3 took it to global routing with successive clock tree designs (runs/a2.rst, runs/b2.rst, runs/c1.rst), and the current flow (commit `51420e2`, run c3) meets setup at the flow's 1000 ps at global routing after repair, with hold repair there still running when these figures were taken. B0's timing-ECO rounds are written (`eco/round.tcl`, `make eco`) but have not run, since no routed A0 database of the frozen RTL exists.
+The design is **not signed off**. The only whole sign-off run was made on run a1 (RTL and flow of `62ccaef`, before RTL freeze) and ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst; its figures are in `runs/signoff.csv`. RTL freeze is at commit `83af870` (runs/a2.rst). The frozen RTL has not yet been routed in detail: runs a2, a3, b1 to b4 and c1 to c3 took it to global routing with successive clock tree designs (runs/a2.rst, runs/b2.rst, runs/c1.rst), and the current flow (commit `51420e2`, run c3) meets setup at the flow's 1000 ps at global routing after repair, but its hold repair there had not converged after 2 h 15 min (-22.9 ns left). B0's timing-ECO rounds are written (`eco/round.tcl`, `make eco`) but have not run, since no routed A0 database of the frozen RTL exists.
 
 ## Targets and measured results
 
@@ -16,7 +16,7 @@ Each figure names its run and where it was measured. Run a1 figures come from th
 | core clock, B0 | 1.0 GHz by timing ECO | not run: the rounds need a routed A0 database | |
 | fabric clock | 1.05 GHz | +186 ps after placement | CI run of `075adc4` |
 | register-port clock | 100 MHz | +4.5 ns after placement | CI run of `075adc4` |
-| hold at SS and FF | 10 ps uncertainty | run c3 at global routing: 7,279 endpoints, worst -141.4 ps before repair; repair running (runs/c1.rst); run a1 sign-off: not repaired, worst -169.9 ps | runs c3, a1 |
+| hold at SS and FF | 10 ps uncertainty | run c3 at global routing: 7,279 endpoints, worst -141.4 ps, -106.9 ns before repair; after 2 h 15 min of repair -22.9 ns, worst -102.9 ps, and not converging (runs/c1.rst); run a1 sign-off: not repaired, worst -169.9 ps | runs c3, a1 |
 | clock insertion, clk_core | plan: about 350 ps at SS | run c3, global-route parasitics: median 392.6 ps at SS (334.1 to 521.1), 234.6 ps at FF (199.7 to 311.5) | run c3, runs/excerpts/c3_grt_clock.txt |
 | port registers against their mean | within 5% of the period (sign-off clocks check, 52.1 ps) | run c3, global-route parasitics: the header and completion port registers' 40 um bins 40 to 44 ps after the die's median at SS and FF; not yet measured by the sign-off check; run a1 sign-off: 106.7 ps | runs c3, a1 |
 | payload rate, spread indices | at least 60 bytes a cycle | 64.0 | bench test=workload |
@@ -40,7 +40,7 @@ Closed: the specification, interface specification, integration notes and design
 
 Open (each failing sign-off check is a row of `signoff/pending`):
 - No routed database of the frozen RTL. Run c3 is at global routing with hold repair running; detailed routing, sign-off and the own checks on it have not run. Detailed routing of run a1 took 4 h 22 min and 48.9 GB at 8 threads; the cause has not been measured on a run of the current flow, whose global route keeps more of M2 to M4 free.
-- Clock tree: insertion at SS is 392.6 ps at the median against the aim of about 350, and the south-west port registers are about 40 ps after the die's median (runs/c1.rst). Hold at global routing starts from 7,279 endpoints (run c3); the hold buffer count and the classes of hold fix are not yet measured on a finished repair. One endpoint, prefetch.g_bank[0].poison[35]'s scan input, stayed at -102.9 ps through the repair's first 1,700 iterations.
+- Clock tree: insertion at SS is 392.6 ps at the median against the aim of about 350, and the south-west port registers are about 40 ps after the die's median (runs/c1.rst). Hold at global routing starts from 7,279 endpoints (run c3) and repair there gains little after two hours, since each pass reroutes its nets; the hold buffer count and the classes of hold fix are not yet measured on a finished repair. One endpoint, prefetch.g_bank[0].poison[35]'s scan input, stayed at -102.9 ps through the repair's first 1,700 iterations.
 - Equivalence and RTL correspondence: run a1's failures (two header check registers; 452 registers behind merged names) are answered by repair without pin swaps and by the RTL of `83af870`, whose synthesized netlist the rtl check proves in full (runs/a2.rst); neither is proved on a routed database yet.
 - Power grid and DRC: run a1's 16.8% and 24.3% drop and 798 M8.S.1 edges are answered by the current grid, which passes the ir check at 2.54% and 1.69% on run a1's wiring only.
 - Electrical: 476 pins over the slew limit in run a1; the flow now repairs design rules after the scan reorder and at global routing.
