@@ -107,7 +107,7 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - a2.rst
    * - a3
      - 83af870 (RTL), 9f53d96 (flow); placement of a2
-     - global route (no overflow, 23 minutes); its repair was stopped with the session
+     - global route (no overflow, 23 minutes); its repair was stopped unfinished
      - -41.8 (7 endpoints)
      - clock tree, placement parasitics, 1000 ps
      - -6.1 ns (clock tree)
