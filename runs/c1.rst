@@ -132,3 +132,8 @@ Global route of run c3
 The global route ended with no overflow (1,814,409 um). Repair at global route (6 threads) fixed 392 slew and 201 capacitance violations and took setup at 1000 ps from -151.6 ps on 2,266 endpoints to +0.1 ps (21 buffers, 446 resized cells, 398 of them Vt swaps); the last worst endpoint was a clock-gate enable, payload.main_register.slice[8].gate.gate/ENA. Hold started from 7,279 endpoints, worst -141.4 ps and total -106.9 ns over both corners.
 
 Each pass of hold repair at global route reroutes the nets it changed, and the repair went slowly: -53.6 ns after about 45 minutes, -44.5 ns after about 55, -23.2 ns after about 1 h 55 min and -22.9 ns after 2 h 15 min (6,610 iterations, cell area +2.1%), when it had nearly stopped gaining. It had not ended when this record was written, so its hold buffer count and the classes of its fixes (scripts/hold_classes.tcl) are not measured, and detailed routing of run c3 has not started. One endpoint, the scan input of prefetch.g_bank[0].poison[35], fell from -141.4 to -102.9 ps in the first ten iterations and stayed there. Its launch register is lanes[0].element_lane.select_register.slice[5].value[1], behind a clone of its gate, and its capture register is clocked through ungated group 84; with placement parasitics at FF the path misses hold by 13.1 ps (180.9 ps launch clock, 228.8 ps capture clock, 0.6 ps of wire), so about 90 ps of the miss at global route comes from the two clocks' global-route parasitics. The scan reorder orders chains by clock arrival on the clock tree step's own global route; why it linked these two registers, and why hold repair does not buffer the link, is not yet known.
+
+Next
+----
+
+Hold repair at global routing reroutes every net it changes in each pass, and on run c3 it stalled near -23 ns after two hours. The next run repairs most hold in the clock tree step, on the global route that the step already makes for the balance (the clock nets' global-route parasitics, with placement estimates only for the new buffers' short nets), and leaves the global-route stage the remainder. The stuck scan link is to be traced first, on a database from that run.
