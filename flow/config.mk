@@ -71,7 +71,12 @@ export POST_DETAIL_PLACE_TCL = $(LUGGER_FLOW)check_placed.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(LUGGER_FLOW)grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LUGGER_FLOW)grt_hold.tcl
+# The stage goes on past an overflow that its iterations leave, so that the
+# overflow is reported and left to detailed routing, rather than stopping
+# the run; the run record gives the stage's final congestion report.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # clock tree: SRAM clock pins off the tree, clock gates at the centre of
@@ -86,7 +91,10 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_SIZE = 64
 export CLOCK_GATE_SPAN = 100
 export CLOCK_GROUP_SIZE = 64
-export CLOCK_GROUP_BUFFER = BUFx2_ASAP7_75t_R
+# the group buffer drives its subtree's first buffer, which the tree builder
+# places up to 39 um away (run c3); the RVT BUFx2 took 147 ps there at SS
+# with global-route parasitics. An LVT BUFx4f has the gates' drive.
+export CLOCK_GROUP_BUFFER = BUFx4f_ASAP7_75t_L
 # buffers at most 50 um apart, since branch nets in the array's channels are
 # routed up to 2.4 times their length (run c1); no non-default rule, since
 # the incremental global route of repair stops on it (GRT-0183, run c1)

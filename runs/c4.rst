@@ -1,0 +1,107 @@
+Runs c4 and c5: stronger group buffers, hold repaired on a frozen global route
+==============================================================================
+
+Runs c4 and c5 start from run c3's placement (copied; the frozen RTL of 83af870 placed by the flow of commit e51708f, whose placement settings are unchanged since) and change the clock tree step and the global-route stage. Both were run at a pinned thread count: the clock tree of c4 at 8 threads, the global-route stage of c4 at 8 and of c5 at 12.
+
+The stuck scan link of run c3
+-----------------------------
+
+In run c3 the scan input of prefetch.g_bank[0].poison[35] stayed at -102.9 ps through two hours of hold repair at global routing. A global route of c3's tree database (scratch session, SS) shows the capture clock:
+
+::
+
+    222.0 ^ clkbuf_3_1_0_clk_core/Y (BUFx12f_ASAP7_75t_L)
+    146.9  368.9 ^ clkgroup_84_clk_core/Y (BUFx2_ASAP7_75t_R)
+     66.6  435.6 ^ clkbuf_0_clk_core_group_84/Y (BUFx12f_ASAP7_75t_L)
+
+The group buffer of an ungated group stands at its registers' centre, and the tree builder puts the group's first buffer where its own clustering wants it: 3.4 um away at the median of the 131 groups, 39.0 um for group 84 (c3's tree database, every group buffer and gate measured to the loads of its output net). A BUFx2_ASAP7_75t_R drives that wire in 147 ps at SS, and the group's registers arrive about 190 ps after the launch register, which sits behind a gate. The groups now take BUFx4f_ASAP7_75t_L, the gates' drive and threshold (flow/config.mk, CLOCK_GROUP_BUFFER).
+
+Run c4: the tree
+----------------
+
+The clock tree step took about 21 minutes at 8 threads. Its own lines:
+
+::
+
+    [INFO FLW-0947] clk_core: 5182 ungated registers in 131 groups behind BUFx4f_ASAP7_75t_L.
+    [INFO FLW-0953] 606 gate-level cells, their registers' median arrival against their clock's median: -1.8 ps (-90.8 to 107.6)
+    [INFO FLW-0954] Moved 42 gate clock pins, estimated after: -0.7 ps (-57.6 to 59.2)
+
+After the balance the latest gate-level cell stands 59.2 ps after its clock's median, against 107.3 ps in run c3. Setup repair after the tree (placement parasitics, 1000 ps) ended at +1.2 ps with 10 buffers and 285 resized cells.
+
+Run c4: hold on a frozen global route
+-------------------------------------
+
+Hold repair at global routing reroutes every net that it changes in each pass; in run c3 it stalled near -23 ns after 2 h 15 min. The global-route stage now begins with flow/grt_hold.tcl: it routes the design once, writes that route's parasitics as SPEF (one file a corner) and reads them back over placement estimates, reads the SDC again so that the port budgets refer to the arrivals on that route, and repairs hold. Nets that the repair changes get placement estimates; every other net, the clock nets among them, keeps its global-route parasitics. The stage's own route and repair follow.
+
+In run c4 the step found, in its own lines:
+
+::
+
+    Hold on the global route, before repair:
+    worst slack min -97.1
+    tns min -89212.6
+    Hold with the global route's parasitics read back:
+    worst slack min -97.0
+    tns min -90499.4
+    [INFO RSZ-0046] Found 6836 endpoints with hold violations.
+        final |       0 |   13336 |            0 |    +2.9% |   5.001 |   0.000 | fetch.refill_data[303]$_DFF_P_/D
+    Took 96 seconds: repair_timing ... -hold -verbose
+
+The read-back parasitics reproduce the route's worst hold to 0.1 ps, and the repair took 96 seconds against more than two hours on the incremental route. It inserted 13,336 buffers (BUFx2, the platform's don't-use list leaving no hold cell), by class (scripts/hold_classes.tcl on the stage's database): 5,956 on input ports, 3,803 on scan links, 2,109 on SRAM inputs, 1,466 between registers and 2 others.
+
+The worst hold path on the route, before repair, was again a scan link into group 84 (FF):
+
+::
+
+     74.9  218.9 ^ clkgroup_84_clk_core/Y (BUFx4f_ASAP7_75t_L)
+     51.3  270.3 ^ clkbuf_0_clk_core_group_84/Y (BUFx12f_ASAP7_75t_L)
+     17.9  288.2 ^ clkbuf_2_3__f_clk_core_group_84/Y (BUFx12f_ASAP7_75t_L)
+     72.7  360.9 ^ prefetch.g_channel[1].data[248]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    ...
+    -97.1   slack (VIOLATED)
+
+Group 84 still spans the array's channel: its last leaf wire takes 72.7 ps at FF. Its registers lie within the 100 um span of CLOCK_GATE_SPAN, which the groups share with the gate clones, and a span that crosses the array costs a detour over the macros. A shorter span for the groups is not yet tried.
+
+The stage's own global route then overflowed and stopped (GRT-0116) after 58 minutes:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              846011        434985           51.42%             3 /  0 / 165
+    M3             1377415        701951           50.96%             0 /  4 / 184
+    M4             1232713        657745           53.36%             5 /  0 / 275
+    M5             1491959        576132           38.62%             0 /  3 / 111
+    M6             1212032        360572           29.75%             5 /  0 / 498
+    M7             1236750        116066            9.38%             0 /  3 / 117
+    Total          7396880       2847451           38.50%            13 / 10 / 1350
+    [INFO GRT-0018] Total wirelength: 1940685 um
+
+1,336 of the 1,350 overflows lie within 8.6 um of the west edge and 20 um of the south edge, where the 577 pass-through inputs tx_in_* enter on M4 and M6. The nets named there are the tx_in_data ports and the nets of hold-buffer chains (the congestion report, counted by net name). Run c3, the same placement without these buffers, routed with no overflow in 1,814,409 um.
+
+Run c5: hold cells, and the stage goes on past an overflow
+----------------------------------------------------------
+
+Run c5 takes run c4's tree database and changes the global-route stage only:
+
+- The hold repair may use the platform's hold cells (HB1xp67 to HB4xp67). The platform's don't-use list takes every xp67 cell; flow/grt_hold.tcl lifts it for this repair alone.
+- The first route is an estimate: no pin access (the stage's own route makes it) and 10 overflow iterations instead of 30.
+- The stage's own route may end with an overflow (GLOBAL_ROUTE_ARGS with -allow_congestion), so that the run reaches detailed routing and the overflow is reported here.
+
+In its own lines:
+
+::
+
+    Hold on the global route, before repair:
+    worst slack min -121.2
+    tns min -88015.9
+    Hold with the global route's parasitics read back:
+    worst slack min -121.3
+    tns min -89326.2
+    [INFO RSZ-0046] Found 6817 endpoints with hold violations.
+        final |       6 |    6798 |            0 |    +2.1% | -23.200 | -33.000 | header.port_data[10]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6798 hold buffers.
+    Took 571 seconds: source /work/main/flow/grt_hold.tcl
+
+The hold cells halved the buffer count (6,798 against 13,336) for about the same endpoints. The first route with 10 iterations gave a worse hold start than c4's 30 (-121.2 against -97.1 ps). One scan input, header.port_data[10]/SI, stays at -23.2 ps.
