@@ -53,6 +53,12 @@ report_tns -min -digits 1
 # west pass-through pins overflowed the global route there (1,336 of its
 # 1,350 overflows within 8.5 um of the west edge). The platform's
 # don't-use list takes every xp67 cell; it is lifted for this repair alone.
+# Design rules and setup first, on the same parasitics: in run c5 the
+# stage's own repair of 660 setup endpoints and 1,214 hold endpoints took
+# 32 minutes on the incremental route, and the incremental route after it
+# had not ended 45 minutes later.
+repair_design_helper
+repair_timing_helper -setup
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {![llength $hold_cells]} { utl::error FLW 961 "No HB hold cells in the libraries." }
 unset_dont_use $hold_cells
