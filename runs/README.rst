@@ -182,3 +182,36 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - not run
      - not measured
      - c1.rst
+   * - c4
+     - 83af870 (RTL), 8cd23ca (flow, without hold cells); placement of c3
+     - global route stopped by its overflow (GRT-0116)
+     - +1.2
+     - clock tree, placement parasitics, 1000 ps
+     - 0 at the tree
+     - 6,836 endpoints, -97.0 ps, -90.5 ns before repair on a frozen global route; 13,336 buffers, +5.0 ps after
+     - 1,350 (1,336 at the west pins)
+     - not run
+     - not measured
+     - c4.rst
+   * - c5
+     - 83af870 (RTL), 8cd23ca (flow); tree of c4
+     - global route (no overflow, 1,832,429 um) and its repair; the last incremental route not ended after 75 minutes
+     - -149.2 (660 endpoints); +0.4
+     - global route before and after repair, global-route parasitics, 1000 ps
+     - 0 after repair
+     - 6,798 hold cells on the frozen route; 1,214 endpoints, -78.5 ps, -14.0 ns on the stage's route, met (+5.0 ps) with 872 buffers
+     - none
+     - not run
+     - not measured
+     - c4.rst
+   * - c6
+     - 83af870 (RTL), 72917e8 (flow); tree of c4
+     - global route (no overflow, 10 min 50 s); repair running when recorded
+     - -141.8 (374 endpoints); +0.2
+     - global route before and after repair, global-route parasitics, 1000 ps
+     - 0 after repair
+     - 1,001 endpoints, -116.4 ps, -9.5 ns on the stage's route before its repair
+     - none
+     - not run
+     - not measured
+     - c4.rst

@@ -105,3 +105,39 @@ In its own lines:
     Took 571 seconds: source /work/main/flow/grt_hold.tcl
 
 The hold cells halved the buffer count (6,798 against 13,336) for about the same endpoints. The first route with 10 iterations gave a worse hold start than c4's 30 (-121.2 against -97.1 ps). One scan input, header.port_data[10]/SI, stays at -23.2 ps.
+
+The stage's own route then ended with no overflow after 15 minutes (GRT-0303), 1,832,429 um against c4's 1,940,685 um with overflow and c3's 1,814,409 um without the buffers:
+
+::
+
+    Total          7396880       2701279           36.52%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1832429 um
+
+Repair on that route (12 threads), in its own lines:
+
+- repair_design: 236 slew and 6 capacitance violations, 465 buffers in 236 nets, 17 resized (400 seconds). Most of these nets are driven by the hold cells, whose drive is weak.
+- setup at 1000 ps: from -149.2 ps on 660 endpoints to +0.4 ps (100 buffers, 239 resized of which 165 Vt swaps, 15 buffers removed, 4 clones).
+- hold: from 1,214 endpoints, worst -78.5 ps and -14.0 ns, to +5.0 ps with 872 buffers; -2.5 ns after about 12 minutes, the last endpoints (scan inputs in the prefetch channel behind group 84) after 32 minutes. Both repairs together took 1,906 seconds.
+
+Against run c3 on the same placement, hold at the stage's own route started from 1,214 endpoints and -14.0 ns instead of 7,279 and -106.9 ns, and ended met, where c3's had stalled at -22.9 ns after 2 h 15 min.
+
+The stage's last incremental route, which reroutes the nets that the repairs and the legalization after them changed (legalization moved cells 0.1 um on average and 27.9 um at most), was still running 45 minutes later, in the router's loop that widens the set of rerouted nets round a remaining overflow (a stack of the running process: GlobalRouter::updateDirtyRoutes, FastRouteCore::getCongestionNets). The repair before it had taken 14 seconds for the same step after repair_design.
+
+Run c6: design rules and setup on the frozen route too
+------------------------------------------------------
+
+Run c6 takes run c4's tree database like c5, and flow/grt_hold.tcl repairs design rules and setup on the frozen route before hold, so that the stage's own repair on the incremental route has less to do. In its own lines (8 threads):
+
+::
+
+    [INFO RSZ-0034] Found 94 slew violations.
+    [INFO RSZ-0038] Inserted 82 buffers in 94 nets.
+    Took 29 seconds: repair_design -verbose
+    [INFO RSZ-0094] Found 503 endpoints with setup violations.
+        final |       1 |      58 |        9 |      1 |     0 |    +0.0% |    0.022 |    -5344.7 |        0.0 |      0 | csr.counters\[6\].value\[11\]$_SDFF_PP0_/D
+    Took 53 seconds: repair_timing ... -setup -verbose
+    [INFO RSZ-0046] Found 6818 endpoints with hold violations.
+        final |       5 |    1037 |            0 |    +2.1% | -23.200 | -33.000 | header.port_data[10]$_DFF_P_/SI
+    Took 78 seconds: repair_timing ... -hold -verbose
+
+The stage's own route ended with no overflow in 10 min 50 s. On it, repair_design fixed 184 slew violations (331 buffers), setup went from -141.8 ps on 374 endpoints to +0.2 ps (c5: -149.2 ps on 660), and hold started from 1,001 endpoints, -116.4 ps and -9.5 ns (c5: 1,214, -78.5 ps, -14.0 ns). The frozen route is made with 10 overflow iterations and without pin access, and its parasitics are not the stage's own route's, so a part of each repair is done twice.
