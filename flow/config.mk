@@ -78,6 +78,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LUGGER_FLOW)grt_hold.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
   -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_DETAIL_ROUTE_TCL = $(LUGGER_FLOW)drt_pre.tcl
 
 # clock tree: SRAM clock pins off the tree, clock gates at the centre of
 # their registers and ungated registers in groups behind a buffer, one tree

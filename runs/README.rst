@@ -195,7 +195,7 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - c4.rst
    * - c5
      - 83af870 (RTL), 8cd23ca (flow); tree of c4
-     - global route (no overflow, 1,832,429 um) and its repair; the last incremental route not ended after 75 minutes
+     - global route (no overflow, 1,832,429 um) and its repair; the last incremental route had not ended after about 105 minutes and was stopped
      - -149.2 (660 endpoints); +0.4
      - global route before and after repair, global-route parasitics, 1000 ps
      - 0 after repair
@@ -206,12 +206,12 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - c4.rst
    * - c6
      - 83af870 (RTL), 72917e8 (flow); tree of c4
-     - global route (no overflow, 10 min 50 s); repair running when recorded
+     - global route (no overflow, stage 57 min); detailed route started
      - -141.8 (374 endpoints); +0.2
      - global route before and after repair, global-route parasitics, 1000 ps
      - 0 after repair
-     - 1,001 endpoints, -116.4 ps, -9.5 ns on the stage's route before its repair
-     - none
-     - not run
+     - 1,001 endpoints, -116.4 ps, -9.5 ns on the stage's route before its repair; -61.2 ps, -0.44 ns after; 8,371 hold buffers
+     - none (1,824,404 um)
+     - see c4.rst
      - not measured
      - c4.rst

@@ -29,6 +29,49 @@ The clock tree step took about 21 minutes at 8 threads. Its own lines:
 
 After the balance the latest gate-level cell stands 59.2 ps after its clock's median, against 107.3 ps in run c3. Setup repair after the tree (placement parasitics, 1000 ps) ended at +1.2 ps with 10 buffers and 285 resized cells.
 
+Clock arrivals with global-route parasitics (make clock-bins, runs/excerpts/c4_grt_clock.txt), clk_core registers, with run c3 beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, corner
+     - min (ps)
+     - 1st percentile
+     - median
+     - 99th percentile
+     - max
+     - south-west bins 0,0 / 40,0 (median)
+   * - c3, SS
+     - 334.1
+     - 362.5
+     - 392.6
+     - 446.9
+     - 521.1
+     - 433.1 / 432.1
+   * - c4, SS
+     - 337.7
+     - 356.6
+     - 396.3
+     - 442.6
+     - 535.5
+     - 422.9 / 421.3
+   * - c3, FF
+     - 199.7
+     - 210.6
+     - 234.6
+     - 283.4
+     - 311.5
+     - 278.2 / 276.2
+   * - c4, FF
+     - 202.7
+     - 215.4
+     - 241.1
+     - 279.7
+     - 352.9
+     - 270.6 / 269.1
+
+The south-west bins came from 40 to 44 ps over the die's median to 25 to 30 ps, at both corners. The median moved up by 4 to 7 ps and the latest register by 14 to 41 ps (bin 120,80 at SS, 535.5 ps); insertion at SS stays near 396 ps against the aim of about 350.
+
 Run c4: hold on a frozen global route
 -------------------------------------
 
@@ -121,7 +164,7 @@ Repair on that route (12 threads), in its own lines:
 
 Against run c3 on the same placement, hold at the stage's own route started from 1,214 endpoints and -14.0 ns instead of 7,279 and -106.9 ns, and ended met, where c3's had stalled at -22.9 ns after 2 h 15 min.
 
-The stage's last incremental route, which reroutes the nets that the repairs and the legalization after them changed (legalization moved cells 0.1 um on average and 27.9 um at most), was still running 45 minutes later, in the router's loop that widens the set of rerouted nets round a remaining overflow (a stack of the running process: GlobalRouter::updateDirtyRoutes, FastRouteCore::getCongestionNets). The repair before it had taken 14 seconds for the same step after repair_design.
+The stage's last incremental route, which reroutes the nets that the repairs and the legalization after them changed (legalization moved cells 0.1 um on average and 27.9 um at most), was still running 45 minutes later, in the router's loop that widens the set of rerouted nets round a remaining overflow (a stack of the running process: GlobalRouter::updateDirtyRoutes, FastRouteCore::getCongestionNets). The same step after repair_design had taken 14 seconds. Run c5 was stopped after about 105 minutes in this step, with no database of the stage saved.
 
 Run c6: design rules and setup on the frozen route too
 ------------------------------------------------------
@@ -141,3 +184,31 @@ Run c6 takes run c4's tree database like c5, and flow/grt_hold.tcl repairs desig
     Took 78 seconds: repair_timing ... -hold -verbose
 
 The stage's own route ended with no overflow in 10 min 50 s. On it, repair_design fixed 184 slew violations (331 buffers), setup went from -141.8 ps on 374 endpoints to +0.2 ps (c5: -149.2 ps on 660), and hold started from 1,001 endpoints, -116.4 ps and -9.5 ns (c5: 1,214, -78.5 ps, -14.0 ns). The frozen route is made with 10 overflow iterations and without pin access, and its parasitics are not the stage's own route's, so a part of each repair is done twice.
+
+The stage's repair on its own route then ended, in its own lines:
+
+::
+
+        final |       4 |     186 |       30 |      2 |     0 |    +0.0% |    0.163 |    -5410.4 |        0.0 |      0 | payload.main_register.slice\[1\].gate.gate/ENA
+    [INFO RSZ-0046] Found 1001 endpoints with hold violations.
+        final |       5 |       3 |            0 |    +0.3% | -61.165 | -438.190 | unpacker.window[2].block_register.slice[1].value[38]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    Took 1353 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -skip_pin_swap -verbose
+    Took 32 seconds: global_route -end_incremental ...
+    Elapsed time: 56:50.34[h:]min:sec. CPU time: user 6816.92 sys 243.24 (207%). Peak memory: 5888580KB.
+
+The whole stage took 57 minutes, and its last incremental route 32 seconds, where c5's had not ended in about 105 minutes. Setup at 1000 ps is met at +0.2 ps with global-route parasitics. Hold is not: -61.2 ps worst and -438 ps in total remain, on scan inputs of unpacker.window[2]'s block register, which the repair left after about 1,000 iterations; those endpoints are for the routed database's ECO stage.
+
+Hold buffers on the stage's database (scripts/hold_classes.tcl; every instance named holdN, 6,795 of them HB4xp67_ASAP7_75t_R):
+
+::
+
+    hold buffers 8371
+      ports        2441
+      scan         3125
+      sram          963
+      registers    1841
+      other           1
+
+Against run c4's BUFx2 repair (13,336 buffers) the hold cells took the port class from 5,956 to 2,441 and the SRAM class from 2,109 to 963. The total is still above the aim of about 5,000; scan links are now the largest class.
+

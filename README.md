@@ -4,7 +4,7 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![routed layout of run a1 (before RTL freeze), signal wiring on M5 (green), M6 (orange) and M7 (cyan)](runs/images/routed.png)
 
-The design is **not signed off**. The only whole sign-off run was made on run a1 (RTL and flow of `62ccaef`, before RTL freeze) and ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst; its figures are in `runs/signoff.csv`. RTL freeze is at commit `83af870` (runs/a2.rst). The frozen RTL has not yet been routed in detail: runs a2, a3, b1 to b4 and c1 to c5 took it to global routing with successive clock tree designs (runs/a2.rst, runs/b2.rst, runs/c1.rst, runs/c4.rst). The global-route stage now repairs hold, and in the current flow (commit `72917e8`) design rules and setup too, first on a frozen global route of the whole design, whose parasitics are written and read back, and only then on the stage's own route (runs/c4.rst). In run c5 (flow of `8cd23ca`) this took hold at the stage's own route from c3's 7,279 failing endpoints to 1,214, and its repair met setup (+0.4 ps) and hold (+5.0 ps) at the flow's 1000 ps with global-route parasitics; the incremental route that follows the repair had not ended after 75 minutes, so no global-route database of it was saved. Run c6 (the current flow) was in the same stage when this was written. B0's timing-ECO rounds are written (`eco/round.tcl`, `make eco`) but have not run, since no routed A0 database of the frozen RTL exists.
+The design is **not signed off**. The only whole sign-off run was made on run a1 (RTL and flow of `62ccaef`, before RTL freeze) and ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst; its figures are in `runs/signoff.csv`. RTL freeze is at commit `83af870` (runs/a2.rst). The frozen RTL has not yet been routed in detail: runs a2, a3, b1 to b4 and c1 to c5 took it to global routing with successive clock tree designs (runs/a2.rst, runs/b2.rst, runs/c1.rst, runs/c4.rst). The global-route stage now repairs design rules, setup and hold first on a frozen global route of the whole design, whose parasitics are written and read back, and only then on the stage's own route (runs/c4.rst). In run c6 (the current flow, commit `72917e8`) the stage took 57 minutes: setup at the flow's 1000 ps is met at +0.2 ps with global-route parasitics, and hold went from c3's 7,279 failing endpoints at the stage's route to 1,001, of which scan inputs of one register remain at -61.2 ps (-0.44 ns in total) for the routed database's ECO stage; 8,371 hold buffers. Its detailed route was started and had not ended when this was written. B0's timing-ECO rounds are written (`eco/round.tcl`, `make eco`) but have not run, since no routed A0 database of the frozen RTL exists.
 
 ## Targets and measured results
 
@@ -12,13 +12,13 @@ Each figure names its run and where it was measured. Run a1 figures come from th
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | run c5: +0.4 ps at 1000 ps at global routing after repair (global-route parasitics; -149.2 ps on 660 endpoints before it); run c6: +0.2 ps (-141.8 ps on 374 before); run a1 sign-off: -142.8 ps on 58 endpoints | runs c5, c6 (flow), a1 (sign-off) |
+| core clock, A0 | 960 MHz (1.0416 ns), setup at SS with 5% OCV and 3% uncertainty | run c6: +0.2 ps at 1000 ps at global routing after repair (global-route parasitics; -141.8 ps on 374 endpoints before it); run a1 sign-off: -142.8 ps on 58 endpoints | runs c6 (flow), a1 (sign-off) |
 | core clock, B0 | 1.0 GHz by timing ECO | not run: the rounds need a routed A0 database | |
 | fabric clock | 1.05 GHz | +186 ps after placement | CI run of `075adc4` |
 | register-port clock | 100 MHz | +4.5 ns after placement | CI run of `075adc4` |
-| hold at SS and FF | 10 ps uncertainty | run c5 at global routing: 6,798 hold cells on a frozen route, then 1,214 endpoints (-78.5 ps, -14.0 ns) on the stage's own route, met at +5.0 ps with 872 more buffers; run c3 (previous flow): 7,279 endpoints, -106.9 ns, not converging after 2 h 15 min; run a1 sign-off: not repaired, worst -169.9 ps | runs c5, c3 (runs/c4.rst, runs/c1.rst), a1 |
-| clock insertion, clk_core | plan: about 350 ps at SS | run c3, global-route parasitics: median 392.6 ps at SS (334.1 to 521.1), 234.6 ps at FF (199.7 to 311.5) | run c3, runs/excerpts/c3_grt_clock.txt |
-| port registers against their mean | within 5% of the period (sign-off clocks check, 52.1 ps) | run c3, global-route parasitics: the header and completion port registers' 40 um bins 40 to 44 ps after the die's median at SS and FF; not yet measured by the sign-off check; run a1 sign-off: 106.7 ps | runs c3, a1 |
+| hold at SS and FF | 10 ps uncertainty | run c6 at global routing: repaired on a frozen route, then 1,001 endpoints (-116.4 ps, -9.5 ns) on the stage's own route, -61.2 ps and -0.44 ns left on scan inputs of one register, 8,371 hold buffers; run c3 (previous flow): 7,279 endpoints, -106.9 ns, not converging after 2 h 15 min; run a1 sign-off: not repaired, worst -169.9 ps | runs c6, c3 (runs/c4.rst, runs/c1.rst), a1 |
+| clock insertion, clk_core | plan: about 350 ps at SS | run c4, global-route parasitics: median 396.3 ps at SS (337.7 to 535.5), 241.1 ps at FF (202.7 to 352.9) | run c4, runs/excerpts/c4_grt_clock.txt |
+| port registers against their mean | within 5% of the period (sign-off clocks check, 52.1 ps) | run c4, global-route parasitics: the header and completion port registers' 40 um bins 25 to 30 ps after the die's median at SS and FF (run c3: 40 to 44); not yet measured by the sign-off check; run a1 sign-off: 106.7 ps | runs c4, a1 |
 | payload rate, spread indices | at least 60 bytes a cycle | 64.0 | bench test=workload |
 | payload rate, random indices | at least 48 bytes a cycle | 50.5 | bench test=random_index |
 | beat to first awvalid | at most 6 core cycles | 6 | bench test=formats |
@@ -39,8 +39,8 @@ Each figure names its run and where it was measured. Run a1 figures come from th
 Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870`; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS (run a1), with the outline now fixed at the RTL-freeze dimensions; the clock distribution of the specification's Clock distribution section (gates sized, cloned and placed at their registers, ungated groups behind LVT BUFx4f buffers, one tree, balance on a global route), judged at global routing in runs b2 and c1 to c6; hold repaired on a frozen global route before the stage's own repair (runs/c4.rst); a whole sign-off run in both modes on run a1; the gate-level scan shift and four-state reset simulations, which pass on run a1's routed database; the views of a routed block (`make views`).
 
 Open (each failing sign-off check is a row of `signoff/pending`):
-- No routed database of the frozen RTL. Runs c5 and c6 reached the global-route stage's repair; c5's incremental route after the repair did not end in 75 minutes (the router's loop round a remaining overflow), and no detailed route, sign-off or own check has run on the current flow. Detailed routing of run a1 took 4 h 22 min and 48.9 GB at 8 threads; the cause has not been measured on a run of the current flow, whose global route keeps more of M2 to M4 free.
-- Clock tree: insertion at SS was 392.6 ps at the median in run c3 against the aim of about 350, and the south-west port registers about 40 ps after the die's median (runs/c1.rst); the tree of c4 (stronger group buffers) is not yet measured in bins. Hold cells: 7,670 buffers in run c5 (6,798 on the frozen route, 872 on the stage's own), against an aim of about 5,000; the classes were counted on run c4's BUFx2-only repair (5,956 input ports, 3,803 scan links, 2,109 SRAM inputs, 1,466 between registers), not yet on c5. Ungated group 84 spans the array's channel and its last leaf wire takes 72.7 ps at FF; a shorter span for the groups is untried.
+- No routed database of the frozen RTL. Run c6 reached detailed routing at the end of this record; run c5 (the flow before it) was stopped after its last incremental global route had run about 105 minutes. No sign-off or own check has run on the current flow. Detailed routing of run a1 took 4 h 22 min and 48.9 GB at 8 threads; the cause has not been measured on a run of the current flow, whose global route keeps more of M2 to M4 free.
+- Clock tree: insertion at SS is 396.3 ps at the median in run c4 against the aim of about 350, and the south-west port registers 25 to 30 ps after the die's median (runs/c4.rst). Hold buffers: 8,371 in run c6 (6,795 of them HB4xp67 hold cells) against an aim of about 5,000: 2,441 on input ports, 3,125 on scan links, 963 on SRAM inputs, 1,841 between registers (run c4's BUFx2-only repair: 13,336). Ungated group 84 spans the array's channel and its last leaf wire takes 72.7 ps at FF; a shorter span for the groups is untried.
 - Equivalence and RTL correspondence: run a1's failures (two header check registers; 452 registers behind merged names) are answered by repair without pin swaps and by the RTL of `83af870`, whose synthesized netlist the rtl check proves in full (runs/a2.rst); neither is proved on a routed database yet.
 - Power grid and DRC: run a1's 16.8% and 24.3% drop and 798 M8.S.1 edges are answered by the current grid, which passes the ir check at 2.54% and 1.69% on run a1's wiring only.
 - Electrical: 476 pins over the slew limit in run a1; the flow now repairs design rules after the scan reorder and at global routing.
