@@ -206,7 +206,7 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - c4.rst
    * - c6
      - 83af870 (RTL), 72917e8 (flow); tree of c4
-     - global route (no overflow, stage 57 min); detailed route started
+     - GDS not merged; whole sign-off run: SIGNOFF FAIL (gatesim, ir, lvs failed; 7 open)
      - -141.8 (374 endpoints); +0.2
      - global route before and after repair, global-route parasitics, 1000 ps
      - 0 after repair

@@ -212,3 +212,10 @@ Hold buffers on the stage's database (scripts/hold_classes.tcl; every instance n
 
 Against run c4's BUFx2 repair (13,336 buffers) the hold cells took the port class from 5,956 to 2,441 and the SRAM class from 2,109 to 963. The total is still above the aim of about 5,000; scan links are now the largest class.
 
+
+Detailed route and sign-off of run c6
+-------------------------------------
+
+The detailed-route stage (12 threads) first removed 19 buffers that drove nothing (flow/drt_pre.tcl): the first attempt had stopped on DRT-0222 at ten such repeaters. Its iterations, in the router's own figures: iteration 0 took 11 min with 38,168 violations (M2 eolKeepOut 11,730, M2 recheck 7,702, M3 recheck 4,954, M2 shorts 2,805), at 25.3 GB peak; iteration 1 9.4 min to 5,073; iteration 2 5.0 min to 3,124; iteration 3 2.4 min to 216; then 106, 99, 95 and 59 by iteration 8, and 3 from the stubborn-tile iterations on, to the last of 64. Peak memory 26.2 GB. Against run a1 (iteration 0 of 51 min with 64,071 violations at 47.8 GB, 4 h 22 min in all), the global route's larger reserve on M2 to M4 and the fewer hold buffers cut the first iterations by a factor of five and the memory by half; the whole stage took about 1 h 5 min.
+
+The whole sign-off run on it (10 threads, about 60 minutes) ended in SIGNOFF FAIL; its verdict lines are in runs/excerpts/c6_signoff.txt. Setup passes in both modes at every corner. Hold fails by 1.8 ps at SS and 50.9 ps at FF (unpacker.window[1] into window[2]'s block register, the scan links that the global-route repair left). The equivalence check finds lanes[1].element_lane.write_register.slice[5].value[27] differing from the synthesized netlist, and the gate-level bench fails on a wr2 and wr1 write strobe (f7ffffff against ffffffff), which is that bit; the change that broke it is not yet found (candidates: the repair at global routing, whose repair_design reported loadless nets, RSZ-0104, and the removal of the 19 buffers before routing). The finish stage wrote no merged GDS, so drc and lvs could not run. The own checks scan-shift and reset-x stop at their start: ICGx4_ASAP7_75t_L has no model in the gate-level simulation. These are the next steps, with hold by the routed database's ECO stage.

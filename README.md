@@ -4,7 +4,7 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![routed layout of run a1 (before RTL freeze), signal wiring on M5 (green), M6 (orange) and M7 (cyan)](runs/images/routed.png)
 
-The design is **not signed off**. The only whole sign-off run was made on run a1 (RTL and flow of `62ccaef`, before RTL freeze) and ended in `SIGNOFF FAIL`: 20 checks pass, and equiv, rtl, routing, ir, drc, slack, clocks and electrical fail, each listed in `signoff/pending` and diagnosed in runs/first_full_pass.rst; its figures are in `runs/signoff.csv`. RTL freeze is at commit `83af870` (runs/a2.rst). The frozen RTL has not yet been routed in detail: runs a2, a3, b1 to b4 and c1 to c5 took it to global routing with successive clock tree designs (runs/a2.rst, runs/b2.rst, runs/c1.rst, runs/c4.rst). The global-route stage now repairs design rules, setup and hold first on a frozen global route of the whole design, whose parasitics are written and read back, and only then on the stage's own route (runs/c4.rst). In run c6 (the current flow, commit `72917e8`) the stage took 57 minutes: setup at the flow's 1000 ps is met at +0.2 ps with global-route parasitics, and hold went from c3's 7,279 failing endpoints at the stage's route to 1,001, of which scan inputs of one register remain at -61.2 ps (-0.44 ns in total) for the routed database's ECO stage; 8,371 hold buffers. Its detailed route was started and had not ended when this was written. B0's timing-ECO rounds are written (`eco/round.tcl`, `make eco`) but have not run, since no routed A0 database of the frozen RTL exists.
+The design is **not signed off**. The frozen RTL of `83af870` has now been routed (run c6, flow of `11dbf2b`: detailed route to 3 violations in about 1 h 5 min at 12 threads, peak 26.2 GB; runs/c4.rst) and signed off once in both modes: `SIGNOFF FAIL lugger_ise (not signed off): 18 passed; failed: gatesim, ir, lvs; open: equiv, rtl, routing, drc, slack, clocks, electrical` (runs/excerpts/c6_signoff.txt, figures in `runs/signoff.csv`). Setup passes at every corner and mode, and static IR drop passes with the current grid (its pending row, which now failed as stale, is removed). Hold misses by up to 50.9 ps at FF on scan links; one register bit differs from the synthesized netlist (lanes[1].element_lane.write_register.slice[5].value[27]) and the gate-level bench fails on a write strobe bit of wr2 and wr1 that matches it, so the routed netlist is functionally wrong at that bit and its cause is not yet found; drc and lvs did not run because the finish stage wrote no merged GDS (6_final.gds); the clock check fails on clk_fabric port skew (92.9 ps at SS against 47.6) and 86 clock pins over the 60 ps slew limit at TT; 178 pins over the data slew limit at SS; 3 M4 spacing violations at macro pins remain in routing. The own checks scan-shift and reset-x stopped at their start: the ICGx4 gate cell that the tree now uses has no model in the gate-level simulation. Earlier, run a1 (RTL and flow of `62ccaef`, before RTL freeze) ended in `SIGNOFF FAIL` with 8 failing checks (runs/first_full_pass.rst). RTL freeze is at commit `83af870` (runs/a2.rst).
 
 ## Targets and measured results
 
