@@ -1,9 +1,12 @@
 # Detailed-route stage, before the router: buffers that drive nothing
-# Repair at global routing can leave a chain of repeaters whose last net has
-# lost its loads (ten BUFx6f/BUFx12f "wire" repeaters in run c6, on nets the
-# repair reported with RSZ-0104). The router stops on their output pins,
-# which no guide reaches (DRT-0222). Such buffers are removed, and the buffer
-# before them in turn, until none is left.
+# In run c6 ten BUFx6f/BUFx12f "wire" repeaters reached the router with
+# loadless output nets (RSZ-0104 at global routing), and the router stopped
+# on their output pins, which no guide reaches (DRT-0222). They were the
+# scan-link buffers that the scan reorder of the clock-tree stage left when
+# it moved their links (19 with their chains); the reorder now removes them
+# itself (FLW-0952, run d1). This stage stays as a guard: such buffers are
+# removed, and the buffer before them in turn, until none is left, and the
+# count is reported (0 expected).
 set block [ord::get_db_block]
 set removed 0
 while {1} {

@@ -47,6 +47,53 @@ proc buffered_load {net target} {
   return ""
 }
 
+# The pin that joins a chain's last flop to its scan_out buffer and moves to
+# the new last flop. A repair buffer on that link can also drive functional
+# loads of the flop (in run c6, wire29430 on chain 57 drove both the link and
+# logic of lanes[1]'s address register slice 5 bit 27): moving its input
+# would hand those loads another flop's output, which changed a register of
+# the write path in the equivalence check and a write strobe bit in the
+# gate-level bench. The pin moved is therefore the one beyond the last
+# shared net on the way, so that shared buffers stay on their flop.
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+proc chain_tail {net target} {
+  set pin ""
+  while {1} {
+    set next [buffered_load $net $target]
+    if {$next eq ""} { return "" }
+    if {$pin eq "" || [load_count $net] > 1} { set pin $next }
+    if {[$next getInst] eq $target} { return $pin }
+    set net [[[$next getInst] findITerm Y] getNet]
+  }
+}
+
+# buffers left driving nothing once their link has moved, and the buffers
+# before them in turn
+proc remove_loadless_buffers {block} {
+  set removed 0
+  while {1} {
+    set loadless {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [load_count $net] == 0} { lappend loadless [list $inst $net] }
+    }
+    if {![llength $loadless]} { return $removed }
+    foreach pair $loadless {
+      lassign $pair inst net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
 # each chain's clock, from the stitch's report
 set domains [dict create]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt]
@@ -74,7 +121,7 @@ while {[set term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set out_buffer [$iterm getInst] }
   }
-  set end_pin [buffered_load $net $out_buffer]
+  set end_pin [chain_tail $net $out_buffer]
   if {$end_pin eq "" || ![llength $flops]} {
     utl::error FLW 950 "Chain $chain does not run from its scan_in buffer to its scan_out buffer."
   }
@@ -111,6 +158,7 @@ while {[set term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   incr chain
 }
 utl::info FLW 951 "Scan reorder: $reordered flops in $chain chains by clock arrival."
+utl::info FLW 952 "Scan reorder: removed [remove_loadless_buffers $block] link buffers that drive nothing."
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [join $report_lines \n]

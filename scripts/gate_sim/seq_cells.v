@@ -83,3 +83,55 @@ module ICGx1 (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable;
 endmodule
+
+// enable latch open while CLK is low
+module ICGx2 (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable <= ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+// enable latch open while CLK is low
+module ICGx3 (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable <= ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+// enable latch open while CLK is low
+module ICGx4 (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable <= ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+// enable latch open while CLK is low
+module ICGx5 (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable <= ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
