@@ -103,6 +103,8 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 32 \
   -sink_clustering_max_diameter 30 -distance_between_buffers 50 \
   -no_insertion_delay -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
   -apply_ndr none
+# each SRAM's clock pins behind a buffer of the tree's kind (flow/sram_clock.tcl)
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_BALANCE_MIN = 20
 export CLOCK_BALANCE_REACH = 25
 export CLOCK_BALANCE_FANOUT = 1
