@@ -1,6 +1,8 @@
 NUM_CORES ?= 8
 FLOW_VARIANT ?= c1
 FLOW_RESULTS = build/flow/results/asap7/lugger_ise/$(FLOW_VARIANT)
+# the routed database that the own checks judge
+FINAL_RESULTS ?= $(FLOW_RESULTS)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 has no scan twin.
@@ -131,16 +133,35 @@ OWN_CHECKS = check-floorplan slvt-share clock-insertion scan-shift reset-x
 .PHONY: signoff own-checks $(OWN_CHECKS)
 signoff:
 	$(MAKE) layout
+	$(MAKE) a0-eco
 	status=0; \
-	signoff run signoff/lugger_ise.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/lugger_ise --record || status=1; \
-	$(MAKE) -k own-checks GATE_ODB=$(FLOW_RESULTS)/6_final.odb SLVT_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) eco || status=1; \
-	signoff run signoff/lugger_ise_b0.toml -D a0=$(FLOW_VARIANT) -D round=round$(ECO_ROUNDS) -j $(NUM_CORES) \
+	signoff run signoff/lugger_ise.toml -D variant=$(A0_VARIANT) -j $(NUM_CORES) --out build/signoff/lugger_ise --record || status=1; \
+	$(MAKE) -k own-checks FINAL_RESULTS=$(A0_RESULTS) GATE_ODB=$(A0_RESULTS)/6_final.odb SLVT_ODB=$(A0_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) eco ECO_FROM=$(A0_VARIANT) || status=1; \
+	signoff run signoff/lugger_ise_b0.toml -D a0=$(A0_VARIANT) -D round=round$(ECO_ROUNDS) -j $(NUM_CORES) \
 	  --out build/signoff/lugger_ise_b0 --record || status=1; \
 	openroad -python -exit scripts/slvt_share.py $(ECO_RESULTS)/round$(ECO_ROUNDS)/6_final.odb 32 || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# The A0 finishing round: the routed database's outlying port-register clock
+# pins moved to nearby leaves, design rules, setup and hold repaired at the
+# flow's 1000 ps with the routed parasitics, touched nets routed again
+# (eco/round.tcl). Its database is the A0 that sign-off judges and that the
+# B0 rounds start from.
+A0_VARIANT = $(FLOW_VARIANT)_eco
+A0_RESULTS = build/flow/results/asap7/lugger_ise/$(A0_VARIANT)
+.PHONY: a0-eco
+a0-eco:
+	rm -rf $(A0_RESULTS) && mkdir -p $(A0_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
+	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(A0_RESULTS) \
+	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
+	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-098" $(A0_RESULTS)/round.log; exit 1; }
+	grep -E "^(eco|timing)|FLW-098" $(A0_RESULTS)/round.log
+	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_RESULTS)
 
 # clock arrival at port registers and macro clock pins against the mean of
 # each clock's registers, at both corners of the routed block
@@ -149,7 +170,7 @@ INSERTION_DIR = build/flow/reports/asap7/lugger_ise/$(FLOW_VARIANT)/clock_insert
 clock-insertion:
 	mkdir -p $(INSERTION_DIR)
 	status=0; for corner in slow fast; do \
-	  CORNER=$$corner LIMIT_PS=30 ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CORNER=$$corner LIMIT_PS=30 ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
 	    openroad -threads 4 -exit -no_splash scripts/clock_insertion.tcl > $(INSERTION_DIR)/$$corner.log 2>&1 || status=1; \
 	  grep -E "^(clk_|FAIL|clock insertion)" $(INSERTION_DIR)/$$corner.log | grep -v " macro " ; \
 	done; exit $$status
@@ -157,7 +178,7 @@ clock-insertion:
 # the check must fail against a window that no tree meets
 test-clock-insertion:
 	mkdir -p $(INSERTION_DIR)
-	CORNER=slow LIMIT_PS=1 ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CORNER=slow LIMIT_PS=1 ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  openroad -threads 4 -exit -no_splash scripts/clock_insertion.tcl > $(INSERTION_DIR)/test.log 2>&1; test $$? -eq 1
 	grep -q "from the mean" $(INSERTION_DIR)/test.log
 

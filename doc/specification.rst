@@ -221,17 +221,20 @@ clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock p
      - each gate and clone stands at the centre of its registers
      - placement leaves a gate a median 22 um from its registers, beside its enable logic
    * - ungated groups
-     - the 5,182 ungated clk_core registers are split by location as the gates' registers are (131 groups), each driven by a BUFx2_ASAP7_75t_R at its centre
+     - the 5,182 ungated clk_core registers are split by location as the gates' registers are (131 groups), each driven by a BUFx4f_ASAP7_75t_L at its centre (the gates' drive and threshold; a BUFx2_ASAP7_75t_R took 147 ps at SS into a subtree 39 um away in run c3)
      - the groups give ungated registers the structure of gated ones, so one tree serves both and no delay chain stands at the root
    * - one tree
      - the builder's sinks are the gate-level cells (606 on clk_core), clusters of up to 32 sinks within 30 um, buffers at most 50 um apart, and each cell gets its own subtree
      - see below
    * - SRAM clock pins
-     - off the tree while it is built, then on the nearest leaf of an ungated group
-     - each macro is clocked with its registers and never through a gate
+     - off the tree while it is built, then behind a BUFx12f_ASAP7_75t_L of their own, fed from the nearest leaf of an ungated group
+     - each macro is clocked with its registers and never through a gate; a macro clock pin loads 25 fF, about forty flops' pins, which on a register leaf put its registers over the clock-pin slew limit (run c6)
    * - balance
      - on a global route of the tree, each gate whose registers arrive more than 20 ps from their clock's median at SS moves its clock pin: up its branch when late, onto a net of a nearby ungated group's subtree when early (clock gates only), onto a net that has a pin within 25 um and takes no other moved pin
      - placement parasitics see the straight distance only; a gate of a few registers has no subtree and is early
+   * - port registers
+     - on the routed database, a port register more than 4.5% of the period from its clock's port-register mean at SS moves its clock pin to a leaf of the same clock and gate within 30 um whose registers arrive nearer the mean (at most two moved pins a leaf, 40 a round)
+     - the port budgets allow 5% of the period; a small ungated group, as on clk_fabric, stands early
    * - hold
      - repaired at global routing, on global-route parasitics
      - the tree's arrivals at global routing differ from the placement estimate by tens of picoseconds in the congested south-west

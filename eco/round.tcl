@@ -67,8 +67,29 @@ foreach inst [$block getInsts] {
   dict set start_master [$inst getName] [[$inst getMaster] getName]
 }
 
+# Steps that differ between the A0 finishing round and the B0 rounds, each
+# off unless its variable is 1: clock pins of outlying port registers moved
+# to nearby leaves (A0 only: B0 keeps the clock tree), design rules repaired
+# (buffering and sizing), and the platform's HB delay cells freed for hold.
+proc eco_step {name} {
+  return [expr {[info exists ::env($name)] && $::env($name)}]
+}
+
 remove_fillers
 global_route -start_incremental
+
+set ::clock_port_nets {}
+if {[eco_step ECO_CLOCK_PORTS]} {
+  source [file join [file dirname [info script]] clock_ports.tcl]
+  report_corners clock_ports
+}
+
+# Slew and capacitance on the routed parasitics: the placement and
+# global-route repairs left 178 pins over the 0.32 ns slew limit at SS in
+# run c6's sign-off.
+if {[eco_step ECO_DESIGN_RULES]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Setup is repaired by sizing and threshold swaps alone. Rebuffering builds
 # its trees from the global routes, and those rebuilt from the database's
@@ -88,9 +109,99 @@ estimate_parasitics -placement
 foreach corner {slow fast} spef $spef_files {
   read_spef -corner $corner $spef
 }
+set hold_cells {}
+if {[eco_step ECO_HOLD_CELLS]} {
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $hold_cells
+}
 if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_buffer_percent 2} message]} {
   puts "eco: hold repair stopped ($message)"
+}
+if {[llength $hold_cells]} { set_dont_use $hold_cells }
+
+# Endpoints that the repair leaves below zero (RSZ-0064) get delay cells on
+# their own pin (an output port's at its driver), aiming at +5 ps, at most
+# ECO_HOLD_PIN_PASSES in series, where setup keeps three times the delay
+# added. On run d1's global-route database the repair had left the scan
+# inputs of the unpacker's window registers at up to -21.5 ps with over 750
+# ps of setup slack on the same pins, and 72 tx_out_data ports below zero; a
+# trial there took 83 of 84 endpoints above zero with 83 cells.
+if {[eco_step ECO_HOLD_CELLS]} {
+  set passes [expr {[info exists ::env(ECO_HOLD_PIN_PASSES)] ? $::env(ECO_HOLD_PIN_PASSES) : 4}]
+  set block [ord::get_db_block]
+  set inserted 0
+  set hold_pin_index 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set violators {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend violators [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    if {![llength $violators]} break
+    set count 0
+    foreach entry $violators {
+      lassign $entry name slack
+      set escaped [string map {[ \\[ ] \\]} $name]
+      set port [expr {[string first / $name] < 0}]
+      if {$port} {
+        set pin [get_ports -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $escaped] }
+      } else {
+        set pin [get_pins -quiet $escaped]
+        if {$pin eq ""} { set pin [get_pins -quiet $name] }
+      }
+      if {$pin eq ""} {
+        puts "eco: hold endpoint $name not found"
+        continue
+      }
+      # only where setup keeps three times the delay added
+      set setup [get_property $pin slack_max]
+      set need [expr {5 - $slack}]
+      if {$setup eq "" || $setup < 3 * $need} continue
+      set cell [expr {$need > 12 ? "HB4xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
+      # The cell goes in by database edits: insert_buffer legalizes its
+      # buffer at once and stops in the detailed placer's legality check on
+      # this database (SIGFPE in dpl::Opendp::pointOffMacro). An output
+      # port's cell stands at the net's driver.
+      if {$port} {
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} continue
+        set net [$term getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x y
+      } else {
+        set inst [$block findInst [file dirname $escaped]]
+        if {$inst eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set iterm [$inst findITerm [file tail $name]]
+        set net [$iterm getNet]
+      }
+      incr hold_pin_index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_[file tail $::env(ECO_OUT)]_$hold_pin_index]
+      set buffer_net [odb::dbNet_create $block eco_hold_[file tail $::env(ECO_OUT)]_net_$hold_pin_index]
+      if {$port} {
+        $term disconnect
+        $term connect $buffer_net
+      } else {
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+    puts "eco: hold pass $pass: [llength $violators] endpoints below 0 ps, $count delay cells"
+    incr inserted $count
+    if {!$count} break
+  }
+  puts "eco: $inserted delay cells on single hold pins"
 }
 report_corners repair
 
@@ -127,6 +238,9 @@ foreach inst $moving {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set rerouted [$net getName] $net
   }
+}
+foreach net $::clock_port_nets {
+  dict set rerouted [$net getName] $net
 }
 dict for {name net} $rerouted {
   set wire [$net getWire]

@@ -69,6 +69,23 @@ proc registers_below {net} {
   return $found
 }
 
+# the clock port above a net, through buffers and gates
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      set term [lindex [$net getBTerms] 0]
+      return [expr {$term eq "" ? "" : [$term getName]}]
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return ""
+}
+
 # register arrivals
 report_worst_slack -max
 set arrival_of [dict create]
@@ -181,9 +198,12 @@ foreach entry [lsort -real -decreasing -index 1 $lateness] {
   }
   if {$here ne "" && $late < -$::env(CLOCK_BALANCE_MIN) && [string match ICG* [[$gate getMaster] getName]]} {
     lassign [$gate getLocation] gx gy
+    set root [clock_root [$input getNet]]
     foreach candidate $group_nets {
       lassign $candidate net time
       if {$net eq [$input getNet]} continue
+      # a gate never changes clock, and a macro's own clock net takes no gate
+      if {[string match sram_clock_* [$net getName]] || [clock_root $net] ne $root} continue
       if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $::env(CLOCK_BALANCE_FANOUT)} continue
       set error [expr {abs($late + $time - $here)}]
       if {$error >= $best_error - 5} continue

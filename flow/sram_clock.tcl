@@ -46,7 +46,7 @@ proc driver_location {net} {
 # leaf that also took channels[3]'s track memory, 22 um from its driver
 # (the same tree in run d1's first pass).
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-if {$sram_buffer eq "NULL"} { utl::error FLW 946 "No master $::env(SRAM_CLOCK_BUFFER)." }
+if {$sram_buffer eq "NULL"} { utl::error FLW 937 "No master $::env(SRAM_CLOCK_BUFFER)." }
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
 set by_macro [dict create]
@@ -59,7 +59,7 @@ dict for {name pins} $by_macro {
   set root_name [lindex $pins 0 1]
   foreach pin $pins {
     if {[lindex $pin 1] ne $root_name} {
-      utl::error FLW 941 "Macro $name has clock pins on $root_name and [lindex $pin 1]."
+      utl::error FLW 955 "Macro $name has clock pins on $root_name and [lindex $pin 1]."
     }
   }
   if {![dict exists $leaves $root_name]} {
