@@ -98,8 +98,8 @@ foreach term [$block getBTerms] {
         if {[is_register $inst]} {
           if {[[$iterm getMTerm] getName] eq "D"} { dict set port_regs [$inst getName] $inst }
         } elseif {[is_comb $inst]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+          foreach output_term [$inst getITerms] {
+            if {[$output_term isOutputSignal] && [$output_term getNet] ne "NULL"} { lappend nets [$output_term getNet] }
           }
         }
       }

@@ -1,11 +1,11 @@
 set input $::env(ECO_ODB)
-set out $::env(ECO_OUT)
+set round_out $::env(ECO_OUT)
 set threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
 set period [expr {[info exists ::env(ECO_PERIOD)] ? $::env(ECO_PERIOD) : 1000}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 ord::set_thread_count $threads
-file mkdir $out
+file mkdir $round_out
 
 # libraries, as the flow reads them for CORNERS = slow fast
 define_corners slow fast
@@ -249,7 +249,7 @@ dict for {name net} $rerouted {
   }
 }
 puts "eco: [llength $moving] cells placed, [dict size $rerouted] nets to reroute"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+global_route -end_incremental -congestion_report_file $round_out/congestion.rpt
 
 # netlists leave out taps and fill, as the flow's do
 set physical_only {}
@@ -265,6 +265,7 @@ foreach lib [[ord::get_db] getLibs] {
 # rerouted ones. On run a1 it passed 20 GB in its first iteration with four
 # threads, and the flow's full route peaked at 49 GB with eight. The round
 # stops here unless ECO_ROUTE_GB (25 GB by default) are free.
+write_db $round_out/5_1_grt.odb
 set route_memory [expr {[info exists ::env(ECO_ROUTE_GB)] ? $::env(ECO_ROUTE_GB) : 25}]
 set available 0
 foreach line [split [exec cat /proc/meminfo] "\n"] {
@@ -274,13 +275,12 @@ foreach line [split [exec cat /proc/meminfo] "\n"] {
 }
 if {$available < $route_memory} {
   puts "eco: detailed route not run, $available GB available and $route_memory GB needed"
-  write_db $out/5_1_grt.odb
-  write_verilog -remove_cells $physical_only $out/5_1_grt.v
+  write_verilog -remove_cells $physical_only $round_out/5_1_grt.v
   exit 1
 }
 puts "eco: $available GB available for the detailed route"
 
-detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $round_out/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 global_connect
 check_placement -verbose
@@ -288,18 +288,18 @@ check_placement -verbose
 # parasitics of the routed round
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
+write_spef $round_out/6_final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_final.spef
+  read_spef -corner $corner $round_out/6_final.spef
 }
 report_corners after
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $round_out/electrical.rpt
 
-write_db $out/6_final.odb
-write_verilog -remove_cells $physical_only $out/6_final.v
+write_db $round_out/6_final.odb
+write_verilog -remove_cells $physical_only $round_out/6_final.v
 
 # the GDS merge reads the DEF, without routing obstructions as in the flow
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-write_def $out/6_final.def
+write_def $round_out/6_final.def
