@@ -15,8 +15,10 @@ set dbu [$block getDbUnitsPerMicron]
 set aim_fraction [expr {[info exists ::env(ECO_PORT_SKEW_AIM)] ? $::env(ECO_PORT_SKEW_AIM) : 0.045}]
 set reach [expr {([info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) : 30) * $dbu}]
 # a leaf takes at most this many moved pins, so that its own load and
-# arrival stay as they were, and a round moves at most ECO_PORT_MOVES pins:
-# more outliers than that call for a change of the tree, not of its leaves
+# arrival stay as they were, and a round moves at most ECO_PORT_MOVES pins a
+# clock: more outliers than that call for a change of the tree, not of its
+# leaves. The limit is a clock's own, since in run d1's first finishing round
+# a shared one went to 40 clk_core registers and left clk_fabric's three.
 set leaf_fanout [expr {[info exists ::env(ECO_PORT_FANOUT)] ? $::env(ECO_PORT_FANOUT) : 2}]
 set move_limit [expr {[info exists ::env(ECO_PORT_MOVES)] ? $::env(ECO_PORT_MOVES) : 40}]
 set ::clock_port_nets {}
@@ -144,7 +146,7 @@ dict for {name inst} $port_regs {
   dict lappend by_clock [lindex $source 0] [list $inst $time $source]
 }
 
-set moved 0
+set moved_total 0
 set added [dict create]
 set leaf_time [dict create]
 dict for {clock_port entries} $by_clock {
@@ -156,6 +158,7 @@ dict for {clock_port entries} $by_clock {
   set mean [expr {$sum / [llength $entries]}]
   set aim [expr {$aim_fraction * $period}]
   set outliers 0
+  set moved 0
   # furthest from the mean first
   set keyed [lmap entry $entries {list [expr {abs([lindex $entry 1] - $mean)}] $entry}]
   set entries [lmap pair [lsort -real -decreasing -index 0 $keyed] {lindex $pair 1}]
@@ -202,7 +205,7 @@ dict for {clock_port entries} $by_clock {
       if {$best eq ""} continue
     }
     if {$moved >= $move_limit} {
-      utl::warn FLW 984 "eco: $move_limit port register clock pins moved, [$inst getName] left."
+      utl::warn FLW 984 "eco: $move_limit $clock_port port register clock pins moved, [$inst getName] left."
       continue
     }
     set target [$best getNet]
@@ -214,8 +217,9 @@ dict for {clock_port entries} $by_clock {
     $clk connect $target
     lappend ::clock_port_nets $here $target
     incr moved
+    incr moved_total
   }
   utl::info FLW 982 [format "eco: %s: %d port registers, mean %.1f ps at the slow corner, %d beyond %.1f ps" \
     $clock_port [llength $entries] $mean $outliers $aim]
 }
-utl::info FLW 983 "eco: moved $moved port register clock pins."
+utl::info FLW 983 "eco: moved $moved_total port register clock pins."
