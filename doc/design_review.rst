@@ -193,3 +193,70 @@ The clock distribution was reviewed against the requirements and the plan after 
      - With buffers up to 100 um apart, the branch nets whose pins lie in the array's channels were routed up to 2.4 times their Steiner length, and the south-west quadrant's third-level buffers took their input 45 to 75 ps after the other six (run c1).
      - Buffers at most 50 um apart.
      - run c3: the south-west bins 40 to 44 ps after the median (from 54 to 78), the latest register at FF 311.5 ps (from 382.2).
+
+Clock distribution review
+-------------------------
+
+The clock distribution as built (flow/cts_pre.tcl, flow/cts_post.tcl, flow/clock_balance.tcl, flow/sram_clock.tcl, flow/grt_hold.tcl and the finishing round's eco/clock_ports.tcl) was read against the plan's Clock distribution section and the specification's clocking and timing targets by a reader who had no part in it. The reading ran no tool and quoted the run records. Each row gives the point read, the finding, the action taken after it and the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 30 24 24
+
+   * - id
+     - point
+     - finding
+     - action
+     - result
+   * - CK-01
+     - clock nets on M5 to M7 and estimated there
+     - Not met as written: the clock nets route on M4 to M7 and are estimated on M5 and M6, a change made because M5 to M7 alone overflowed (runs b1 and b3 against b2).
+     - None. The specification's clocking section gives the layers used and the reason.
+     - runs/b2.rst
+   * - CK-02
+     - buffers only in rows, never over a macro
+     - Partly met: rows under the macros are removed, so every legal clock cell stands in a row, but nothing steers the trunk into the array's channels.
+     - None.
+     - not measured
+   * - CK-03
+     - clustering from the register density
+     - Met: 32 sinks within 30 um follow from the pin and wire loads derived in the specification; the 50 um buffer distance comes from measured detours.
+     - None.
+     - run c3: south-west bins 40 to 44 ps over the median, from 54 to 78
+   * - CK-04
+     - gates at their registers, balanced, no delay chain at the root
+     - Partly met. The early-gate move of the balance took any ungated group's net within reach and never compared clocks, so a clk_fabric gate could have been hung on a clk_core net, and a macro's own clock net was a candidate too. Ungated groups exist only on clk_core.
+     - The balance now skips a net of another clock port and every macro clock net (commit de016ac).
+     - run d1: no clock pin changed its port between placement and global route (probe of 25,028 pins)
+   * - CK-05
+     - SRAM clock pins on the nearest register leaf
+     - Partly met: each macro now has its own BUFx12f fed from the nearest leaf, so it is clocked one buffer after that leaf's registers, and no run had measured it.
+     - None beyond the record.
+     - run d1: SRAM-input hold buffers 1,852 (run c6: 963)
+   * - CK-06
+     - arrivals and hold on global-route parasitics
+     - Met: the balance, the scan reorder and the hold repair read global routes of the whole design.
+     - None.
+     - runs/c4.rst
+   * - CK-07
+     - port registers within 5% of the period at every corner
+     - Partly met: the finishing round moves outlying port registers to a nearby leaf of the same port and gate at the slow corner only, and had not run.
+     - Run in run d1's finishing round.
+     - run d1_eco: clk_fabric 87.0 ps at SS (3 registers, no later ungated leaf within reach); clk_core 70.6 ps (48 registers)
+   * - CK-08
+     - clock-pin slew at most 60 ps at TT
+     - Not met in run c6 (86 pins, worst 125.8 ps); the SRAM clock buffers were not yet measured.
+     - None beyond the SRAM buffers.
+     - run d1_eco: 12 pins over at TT, worst 107.2 ps (run c6: 86, 125.8 ps)
+   * - CK-09
+     - insertion about 350 ps at SS
+     - Not met: every tree measured at global route has a median 38 to 46 ps above the aim.
+     - None.
+     - run d1: median 387.8 ps at SS with global-route parasitics
+   * - CK-10
+     - hold buffers under about 5,000
+     - Not met.
+     - None.
+     - run d1: 10,661 after the global-route stage (ports 3,531, scan 3,268, SRAM 1,852, registers 2,008)
+
+The reading also found the documents behind the flow: the specification still named the BUFx2 group buffer and hung the SRAM pins directly on a leaf, two errors shared message FLW 946, and the finishing round's clock step and run d1's record were not yet committed. The specification and the message numbers were corrected, and the files committed (commit de016ac).

@@ -285,6 +285,18 @@ filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
+# The database and the DEF are written before extraction, which drops the
+# router's patches: in run d1's finishing round, written after it, sign-off
+# found 13,697 corner-spacing markers and end-of-line ones besides.
+write_db $round_out/6_final.odb
+write_verilog -remove_cells $physical_only $round_out/6_final.v
+
+# the GDS merge reads the DEF, without routing obstructions as in the flow
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $round_out/6_final.def
+
 # parasitics of the routed round
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -295,11 +307,3 @@ foreach corner {slow fast} {
 report_corners after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $round_out/electrical.rpt
 
-write_db $round_out/6_final.odb
-write_verilog -remove_cells $physical_only $round_out/6_final.v
-
-# the GDS merge reads the DEF, without routing obstructions as in the flow
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $round_out/6_final.def

@@ -215,3 +215,25 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - see c4.rst
      - not measured
      - c4.rst
+   * - d1
+     - 83af870 (RTL), 2c0aadd (flow to placement), a10c193 (clock tree to GDS); every stage at 12 threads
+     - GDS (detailed route 50 min 33 s, 26.7 GB, 3 violations)
+     - -121.1 (264 endpoints); +0.046
+     - global route before and after the stage's repair, global-route parasitics, 1000 ps
+     - 0 after repair
+     - 1,649 endpoints, -65.1 ps, -20.3 ns on the stage's route before its repair; -21.4 ps, -0.12 ns after; 10,661 hold buffers
+     - none (1,835,066 um)
+     - 3 (M4 spacing at abutting macros)
+     - not measured
+     - d1.rst
+   * - d1_eco
+     - e065cd9 (A0 finishing round on run d1's routed database, 12 threads)
+     - GDS; whole sign-off run: SIGNOFF FAIL (equiv and rtl stale rows only, lvs failed; routing, drc, slack, clocks, electrical open)
+     - -54.1 before the round; -27.0 after its repair, before routing
+     - routed database, flow SPEF, 1000 ps
+     - -637.5 before; -107.3 after
+     - SS -3.8 ps and FF -20.6 ps before; +14.9 and +9.0 after the repair, before routing
+     - 
+     - 13,697 corner-spacing markers at sign-off (patches dropped by extraction)
+     - not measured
+     - d1.rst

@@ -1,0 +1,189 @@
+Run d1: the routed netlist's functional miss, SRAM clock buffers, the A0 finishing round
+=========================================================================================
+
+Run d1 is the frozen RTL of 83af870 taken through the whole flow from synthesis at 12 threads (NUM_CORES = 12, every stage), on a new machine whose build cache was empty. It starts from the flow of commit 2c0aadd for synthesis, floorplan and placement, and from the flow with SRAM clock buffers (below) from the clock tree on.
+
+The register bit that differed in run c6
+----------------------------------------
+
+Run c6's sign-off found one register whose next state differed from the synthesized netlist, and the gate-level bench failed on a matching write strobe bit:
+
+::
+
+    fail registers: 1 of 24702 registers' next states differ from the synthesised netlist: lanes[1].element_lane.write_register.slice[5].value[27]
+    fail final/test=formats: ... BENCH FAIL 663000 ps: wr2: put 26 write to 00000010052bb6a0 strobes f7ffffff, expected ffffffff
+
+Cause. The D input of that register is a cone of 14 cells whose leaves include the output of lanes[1].element_lane.address_register.slice[5].value[27]. That flop is the last flop of scan chain 57 as stitched at placement, and its output reaches the chain's scan_out buffer through five repair buffers (wire29430 to wire29426). The first of them, wire29430, also drives _120667_/A1, a gate of that cone (run d1's placed database, net29422). The scan reorder of the clock-tree stage (flow/scan_reorder.tcl) moves the link into the scan_out buffer to the chain's new last flop, and it took the first pin on that link, the input of wire29430: the gate of the write register's cone then read another flop.
+
+How it was found. A probe script (not committed: it reads a database and evaluates the cone's Liberty functions on random leaf values) compared the register's D cone at each stage of run d1 with the synthesized netlist: equal after placement; a second probe listed, for each chain, the buffers between its last flop and its scan_out buffer that have other loads, and found chain 57's wire29430 alone (1 of 64 chains).
+
+Fix. The reorder now moves the pin beyond the last net on the way that has other loads, so that a shared buffer stays on its flop (commit 2c0aadd). In run d1's tree database the cone is again equal to the synthesized one, and no chain's tail is shared. The reorder also removes the link buffers that its moves leave driving nothing (FLW-0952: 19 in run d1). These were the dangling repeaters that stopped run c6's detailed route with DRT-0222, which the detailed-route stage's guard (flow/drt_pre.tcl) had removed there, 19 with their chains.
+
+Clock pins of the SRAMs
+-----------------------
+
+Run c6's sign-off found 86 register clock pins over the 60 ps slew limit at TT, the worst channels[3].channel.track_tail[0] at 125.8 ps. The macros' clock pins load 25 fF each (their Liberty), and the tree step hung both clock pins of a register file, 50 fF, on the nearest register leaf: in run d1's first tree (the same tree as c6's), channels[3].channel.track_tail[0] to [4] sit on clknet_1_1__leaf_clk_core_group_130, which also carried channels[3].channel.track.memory's rclk and wclk, 22 um from the leaf's driver. Each macro now has a BUFx12f_ASAP7_75t_L of its own at its clock pins, fed from the nearest leaf (flow/sram_clock.tcl, SRAM_CLOCK_BUFFER).
+
+No gate, clone, register or macro changed its clock port between placement and the global-route stage (a probe traced each clock pin to its port in both databases: 25,028 pins at placement, 25,209 after, none moved to another clock), and no clock gate took a macro's clock net. The balance step now skips such candidates outright (commit de016ac, after this run).
+
+The tree at global route
+------------------------
+
+The balance moved 40 gate clock pins (FLW-0954, estimated after: -81.1 to 60.8 ps against the clock's median; run c4: 42 moves, -57.6 to 59.2). Clock arrivals of clk_core registers with global-route parasitics (make clock-bins, runs/excerpts/d1_grt_clock.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, corner
+     - min (ps)
+     - 1st percentile
+     - median
+     - 99th percentile
+     - max
+   * - c4, SS
+     - 337.7
+     - 356.6
+     - 396.3
+     - 442.6
+     - 535.5
+   * - d1, SS
+     - 291.6
+     - 349.8
+     - 387.8
+     - 445.5
+     - 463.6
+   * - c4, FF
+     - 202.7
+     - 
+     - 241.1
+     - 
+     - 352.9
+   * - d1, FF
+     - 185.6
+     - 205.2
+     - 234.8
+     - 305.3
+     - 346.6
+
+The latest registers came in by 72 ps at SS. The south-west bins, where the header and completion port registers stand, moved the other way: bins 0,0 and 40,0 have medians of 434.6 and 433.6 ps at SS against the die's 387.8 (run c4: 422.9 and 421.3 against 396.3). With the SRAM leaves no longer slowed by the macros' pins, the die's median came down by 8.5 ps, while the header groups, which are ungated and whose buffers the balance never moves, came 12 ps later.
+
+Global-route stage
+------------------
+
+The stage took 82 minutes at 12 threads. On the frozen global route the hook repaired hold from -95.9 ps (-108.9 ns) to -0.4 ps. The stage's own route then had 264 setup endpoints at -121.1 ps, repaired to +0.046 ps, and 1,649 hold endpoints at -65.1 ps and -20.3 ns, repaired in 45 minutes to -21.4 ps and -0.12 ns (RSZ-0064). The remaining misses were the scan inputs of the unpacker's window registers and 72 tx_out_data ports. Wirelength was 1,835,066 um, with no overflow left.
+
+Hold buffers after the stage (scripts/hold_classes.tcl on 5_1_grt.odb): 10,661, of which 3,531 on input ports, 3,268 on scan links, 1,852 on SRAM inputs and 2,008 between registers (run c6: 8,371, with 2,441, 3,125, 963 and 1,841). The SRAM class doubled, because each macro is now clocked one BUFx12f later than its leaf, and the port class grew with the later south-west. The aim of about 5,000 is not met.
+
+Detailed route
+--------------
+
+Detailed routing took 50 min 33 s at 12 threads with a peak of 26.7 GB (run c6: about 65 minutes, 26.2 GB; run a1: 4 h 22 min, 48.9 GB). The guard before it removed no buffer (FLW-0963: 0). Violations per iteration: 38,528 after the first, 5,095, 3,308, 171, then 93 from the 8th to the 10th (86 of them M5 spacing), 42 after the 11th and 40 after the 13th, and 3 from the 28th to the last (the 64th). The three left are the same as in runs a1 and c6:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:keys.g_way\[1\].tag_memory.read_data\[0\] inst:prefetch.g_bank\[1\].high.memory
+        bbox = (99.2050, 131.7600) - (99.2640, 131.8080) on Layer M4
+
+Cause. The key-cache macros (fakeram7_128x64) stand on the prefetch macros (fakeram7_64x256) with no gap: both edges lie at y = 131.76 um. Output pin rd_out[0] is on M4 48 to 72 nm above the key macro's lower edge, so the wire that leaves it runs within the M4 spacing of the prefetch macro's obstruction below. No route to that pin is clean while the macros abut. The fix is a gap of at least one M4 spacing between the two rows in the macro placement (flow/macros.tcl), which changes the floorplan and needs a run from the floorplan; it has not been made.
+
+Finish: fill, the final report (the flow's own static IR analysis: 2.17% worst drop on VDD and 1.35% on VSS) and the merged GDS (6_final.gds) were written.
+
+The A0 finishing round
+----------------------
+
+The round (make a0-eco, eco/round.tcl with the A0 steps) reads run d1's routed database and its flow SPEF, times func at the flow's 1000 ps at SS and FF, and writes variant d1_eco. Its own lines, first round (commit e065cd9, 12 threads, 32 min 41 s, peak 30.5 GB):
+
+::
+
+    [INFO FLW-0982] eco: clk_core: 3412 port registers, mean 388.3 ps at the slow corner, 562 beyond 45.0 ps
+    [INFO FLW-0982] eco: clk_fabric: 1155 port registers, mean 265.1 ps at the slow corner, 3 beyond 42.9 ps
+    [INFO FLW-0983] eco: moved 40 port register clock pins.
+    [INFO RSZ-0034] Found 66 slew violations.
+    [INFO RSZ-0038] Inserted 53 buffers in 64 nets.
+    [INFO RSZ-0046] Found 2774 endpoints with hold violations.
+    eco: 2848 cells placed, 5682 nets to reroute
+
+.. list-table::
+   :header-rows: 1
+
+   * - at 1000 ps, flow SPEF
+     - setup SS worst (ps)
+     - setup SS total
+     - hold SS worst
+     - hold FF worst
+     - hold FF total
+   * - run d1, routed
+     - -54.1
+     - -637.5
+     - -3.8
+     - -20.6
+     - -208.8
+   * - after the clock moves
+     - -54.1
+     - -637.5
+     - -57.3
+     - -73.6
+     - -1,472.2
+   * - after repair, before routing
+     - -27.0
+     - -107.3
+     - +14.9
+     - +9.0
+     - 0
+   * - d1_eco, routed and extracted
+     - -24.5
+     - -123.3
+     - +13.8
+     - -2.2
+     - -2.2
+
+The clock moves went to the 40 latest clk_core port registers (fetch.refill_data and fetch's read-address registers, 459 to 467 ps against the mean of 388.3); the move limit, then shared by all clocks, left clk_fabric's three outliers where they were. The limit is now each clock's own (commit c8dbe41). A second round with it (d1_eco2, 8 threads, 46 min 50 s) moved tx.east_valid and tx.west_valid from 167 ps to a leaf at about 191 ps against the clk_fabric mean of 265.1, since no later ungated clk_fabric leaf lies within 30 um; it ended at -24.7 ps setup at SS, +2.3 ps hold at SS and -18.1 ps at FF at 1000 ps, and was not signed off. The detailed route of the round's 5,682 nets ended with the same three M4 spacing violations at the abutting macros.
+
+Gate-level checks on run d1's routed database (before the round): scan shift through all 64 chains passes (24,690 flops, 459 shift cycles), the four-state reset check passes (19 control outputs), SLVT is 3.4% of 123,501 cells, and the floorplan check has no failure. The own clock-insertion check (30 ps window against each clock's register mean) has 1,112 misses at SS: clk_core port registers span 314.7 to 432.4 ps around a mean of 360.0 without derating, 150 of them more than 52.1 ps from that mean (147 in fetch).
+
+Sign-off of d1_eco
+------------------
+
+``signoff run signoff/lugger_ise.toml -D variant=d1_eco -j 10 --out build/signoff/lugger_ise --record`` (about 88 minutes, beside the second round) gave:
+
+::
+
+    SIGNOFF FAIL lugger_ise (not signed off): 20 passed; failed: equiv, rtl, lvs; open: routing, drc, slack, clocks, electrical
+
+Equivalence and RTL correspondence now pass on every register; they fail only because their pending rows no longer match anything, and the rows are removed. The gate-level bench passes all 22 runs, among them the formats and backpressure runs that failed on run c6's bit 27. Setup passes at every corner and mode, and IR passes. What is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run c6
+     - run d1_eco
+   * - hold, FF
+     - -50.9 ps, 94 endpoints
+     - -2.2 ps, 2 endpoints (fetch.refill_data scan link)
+   * - hold, SS and TT
+     - -1.8 ps and -32.1 ps
+     - met
+   * - data slew, SS
+     - 178 pins, worst 0.449 ns
+     - 4 pins, worst 0.3262 ns
+   * - clock pin slew, TT
+     - 86 pins, worst 125.8 ps
+     - 12 pins, worst 107.2 ps (tx.fabric_reset first stage)
+   * - clk_fabric port skew, SS
+     - 92.9 ps (3 registers)
+     - 87.0 ps (3 registers)
+   * - clk_core port skew, SS
+     - met
+     - 70.6 ps, 48 of 3,465 registers (153 at FF)
+   * - equivalence, RTL correspondence, gate-level bench
+     - one register bit, 3 bench runs
+     - met
+   * - routing, drc, lvs
+     - 3 M4 spacing; no GDS
+     - 13,697 corner-spacing markers, drc and lvs markers, 22 wires missing from the GDS
+
+The routing, drc and lvs markers have one cause, which the routing check names: "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it". The finishing round wrote them after its extraction. The round now writes them first (eco/round.tcl); no round has run with that order yet, so the fix is unproved. The clk_core port skew is new against run c6: the latest port registers (fetch.refill_data and the unpacker's window registers) arrive 70 ps after the port-register mean, and the 40 moves of the round did not reach them all.
+
+Not run on d1_eco: the own clock-insertion, scan-shift and reset checks (they passed, except clock insertion, on run d1 before the round), the B0 round (a first attempt was stopped to make room for the second A0 round).
