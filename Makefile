@@ -44,18 +44,26 @@ finish:
 layout:
 	$(FLOW) finish
 
-# integration views of the routed block: GDS, abstract LEF, a Liberty view
-# for each corner, netlist, SPEF and the constraints as read
-VIEW_DIR = build/views/$(FLOW_VARIANT)
-.PHONY: views
+# Integration views of the routed A0 and B0 databases (build/views/a0 and
+# build/views/b0): GDS, abstract LEF, a Liberty view for each corner written
+# in a session of its own, netlist, SPEF, and the SDC of each mode as read.
+# A0 is the finishing round's database, B0 the last timing round's.
+.PHONY: views view-set
 views:
+	$(MAKE) --no-print-directory view-set VIEW_NAME=a0 VIEW_FROM=$(A0_RESULTS) VIEW_PERIOD=1041.6
+	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_FROM=$(ECO_RESULTS)/round$(ECO_ROUNDS) VIEW_PERIOD=1000
+
+VIEW_DIR = build/views/$(VIEW_NAME)
+view-set:
 	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    openroad -threads 4 -exit -no_splash flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || exit 1; \
+	for run in slow:func typical:func fast:func slow:shift; do \
+	  VIEW_CORNER=$${run%%:*} VIEW_MODE=$${run##*:} VIEW_DIR=$(VIEW_DIR) VIEW_PERIOD=$(VIEW_PERIOD) \
+	    VIEW_ODB=$(VIEW_FROM)/6_final.odb VIEW_SPEF=$(VIEW_FROM)/6_final.spef \
+	    openroad -threads 4 -exit -no_splash flow/views.tcl > $(VIEW_DIR)/$${run%%:*}_$${run##*:}.log 2>&1 \
+	    || { tail -5 $(VIEW_DIR)/$${run%%:*}_$${run##*:}.log; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/lugger_ise.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/lugger_ise.spef
+	cp $(VIEW_FROM)/6_final.gds $(VIEW_DIR)/lugger_ise.gds
+	cp $(VIEW_FROM)/6_final.spef $(VIEW_DIR)/lugger_ise.spef
 	ls -l $(VIEW_DIR)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb
@@ -146,7 +154,8 @@ signoff:
 own-checks: $(OWN_CHECKS)
 
 # The A0 finishing round: the routed database's outlying port-register clock
-# pins moved to nearby leaves, design rules, setup and hold repaired at the
+# pins moved to nearby leaves or given clock buffers of their own
+# (eco/clock_taps.tcl), clock pins over the slew aim buffered, design rules, setup and hold repaired at the
 # flow's 1000 ps with the routed parasitics, touched nets routed again
 # (eco/round.tcl). Its database is the A0 that sign-off judges and that the
 # B0 rounds start from.
@@ -157,7 +166,8 @@ a0-eco:
 	rm -rf $(A0_RESULTS) && mkdir -p $(A0_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
 	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(A0_RESULTS) \
-	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 \
+	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_TAPS=1 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 \
+	  ECO_HOLD_MARGIN=15 \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
 	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-098" $(A0_RESULTS)/round.log; exit 1; }
 	grep -E "^(eco|timing)|FLW-098" $(A0_RESULTS)/round.log
@@ -214,6 +224,20 @@ slvt-share:
 test-slvt-share:
 	openroad -python -exit scripts/slvt_share.py $(FLOW_RESULTS)/3_place.odb 1 > build/flow/test-slvt-share.log 2>&1; test $$? -eq 1
 	grep -q "are SLVT" build/flow/test-slvt-share.log
+
+# clock arrivals at the register clock pins, and the worst setup and hold
+# slack of the port paths by interface, at each corner, from a sign-off run's
+# timing tables (the integration notes' tables)
+SIGNOFF_OUT ?= build/signoff/lugger_ise
+.PHONY: integration-tables test-integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py $(SIGNOFF_OUT)
+
+# the script must fail on a sign-off folder without timing tables
+test-integration-tables:
+	mkdir -p build/test-integration-tables
+	python3 scripts/integration_tables.py build/test-integration-tables > build/test-integration-tables.log 2>&1; test $$? -eq 1
+	grep -q "no timing table" build/test-integration-tables.log
 
 # power source points of the sign-off configuration, from the placed straps
 .PHONY: power-sources test-power-sources
@@ -298,7 +322,7 @@ test-reset-x:
 ECO_FROM ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= b0
 ECO_ROUNDS ?= 1
-ECO_THREADS ?= 4
+ECO_THREADS ?= 6
 ECO_PERIOD ?= 1000
 ECO_START = build/flow/results/asap7/lugger_ise/$(ECO_FROM)
 ECO_RESULTS = build/flow/results/asap7/lugger_ise/$(ECO_VARIANT)
@@ -316,7 +340,7 @@ eco:
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  out=$(ECO_RESULTS)/round$$round; mkdir -p $$out; \
 	  ECO_ODB=$$odb ECO_SPEF=$$spef ECO_OUT=$$out ECO_THREADS=$(ECO_THREADS) ECO_PERIOD=$(ECO_PERIOD) \
-	    DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
+	    ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
 	    > $$out/round.log 2>&1 || { grep -E "^(eco|timing)" $$out/round.log; exit 1; }; \
 	  grep -E "^(eco|timing)" $$out/round.log; \
 	  $(MAKE) --no-print-directory eco-gds ECO_DIR=$$out || exit 1; \

@@ -6,7 +6,12 @@ foreach clock [all_clocks] {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The integration views are written without the port driver
+# (view_ports_undriven, set by flow/views.tcl), since write_timing_model
+# counts a driving cell into every arc of the view.
+if {![info exists view_ports_undriven] || !$view_ports_undriven} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 

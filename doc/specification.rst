@@ -235,6 +235,9 @@ clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock p
    * - port registers
      - on the routed database, a port register more than 4.5% of the period from its clock's port-register mean at SS moves its clock pin to a leaf of the same clock and gate within 30 um whose registers arrive nearer the mean (at most two moved pins a leaf, 40 a round)
      - the port budgets allow 5% of the period; a small ungated group, as on clk_fabric, stands early
+   * - clock taps
+     - in the same round, late port registers that no leaf within reach serves take a BUFx4f_ASAP7_75t_L near them (at most 12 registers each, 24 a clock) fed from the tree net of the same clock and gate whose arrival plus about 22 ps comes nearest the mean (at most two taps a net); early port registers take such buffers in series on their own pin, one at a time and each measured, up to four; register clock pins over 58 ps at SS take one at their centre
+     - the read-data registers of fetch sit in ungated groups whose subtrees end about 70 ps after the mean, with no earlier leaf within 30 um; clk_fabric's valid and reset-synchronizer registers hang on 110 um branch nets of its tree, early and at 74 to 107 ps of clock-pin transition at TT (run d1)
    * - hold
      - repaired at global routing, on global-route parasitics
      - the tree's arrivals at global routing differ from the placement estimate by tens of picoseconds in the congested south-west

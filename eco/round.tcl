@@ -82,6 +82,14 @@ set ::clock_port_nets {}
 if {[eco_step ECO_CLOCK_PORTS]} {
   source [file join [file dirname [info script]] clock_ports.tcl]
   report_corners clock_ports
+  if {[eco_step ECO_CLOCK_TAPS]} {
+    source [file join [file dirname [info script]] clock_taps.tcl]
+    report_corners clock_taps
+  }
+}
+# a trial of the clock steps alone, without repair or routing
+if {[eco_step ECO_TRIAL]} {
+  exit 0
 }
 
 # Slew and capacitance on the routed parasitics: the placement and
@@ -114,14 +122,18 @@ if {[eco_step ECO_HOLD_CELLS]} {
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $hold_cells
 }
-if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
+# The A0 round repairs to a wider margin (ECO_HOLD_MARGIN, ps): in run d1's
+# finishing round, repaired to 10 ps, the detailed route left two scan links
+# at -2.2 ps at FF.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_buffer_percent 2} message]} {
   puts "eco: hold repair stopped ($message)"
 }
 if {[llength $hold_cells]} { set_dont_use $hold_cells }
 
 # Endpoints that the repair leaves below zero (RSZ-0064) get delay cells on
-# their own pin (an output port's at its driver), aiming at +5 ps, at most
+# their own pin (an output port's at its driver), aiming at half the margin, at most
 # ECO_HOLD_PIN_PASSES in series, where setup keeps three times the delay
 # added. On run d1's global-route database the repair had left the scan
 # inputs of the unpacker's window registers at up to -21.5 ps with over 750
@@ -157,7 +169,7 @@ if {[eco_step ECO_HOLD_CELLS]} {
       }
       # only where setup keeps three times the delay added
       set setup [get_property $pin slack_max]
-      set need [expr {5 - $slack}]
+      set need [expr {$hold_margin / 2.0 - $slack}]
       if {$setup eq "" || $setup < 3 * $need} continue
       set cell [expr {$need > 12 ? "HB4xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
       # The cell goes in by database edits: insert_buffer legalizes its
@@ -202,6 +214,12 @@ if {[eco_step ECO_HOLD_CELLS]} {
     if {!$count} break
   }
   puts "eco: $inserted delay cells on single hold pins"
+}
+# Hold buffers load the nets that they join after the design-rule repair:
+# in run d1's finishing round one such net ended 6 ps over the 0.32 ns slew
+# limit at SS on four pins. The repair runs again on the changed netlist.
+if {[eco_step ECO_DESIGN_RULES]} {
+  repair_design -slew_margin 10 -cap_margin 10
 }
 report_corners repair
 
