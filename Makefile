@@ -69,8 +69,9 @@ view-set:
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb
 	$(FLOW) floorplan
 
+FLOORPLAN_ODB ?=
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py build/flow asap7/lugger_ise/$(FLOW_VARIANT) flow/config.mk
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) openroad -python -exit scripts/check_floorplan.py build/flow asap7/lugger_ise/$(FLOW_VARIANT) flow/config.mk
 
 # the check must fail on settings that put the pass-through pins on the wrong edges
 test-check-floorplan:
@@ -144,7 +145,8 @@ signoff:
 	$(MAKE) a0-eco
 	status=0; \
 	signoff run signoff/lugger_ise.toml -D variant=$(A0_VARIANT) -j $(NUM_CORES) --out build/signoff/lugger_ise --record || status=1; \
-	$(MAKE) -k own-checks FINAL_RESULTS=$(A0_RESULTS) GATE_ODB=$(A0_RESULTS)/6_final.odb SLVT_ODB=$(A0_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -k own-checks FINAL_RESULTS=$(A0_RESULTS) GATE_ODB=$(A0_RESULTS)/6_final.odb SLVT_ODB=$(A0_RESULTS)/6_final.odb \
+	  FLOORPLAN_ODB=$(A0_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) eco ECO_FROM=$(A0_VARIANT) || status=1; \
 	signoff run signoff/lugger_ise_b0.toml -D a0=$(A0_VARIANT) -D round=round$(ECO_ROUNDS) -j $(NUM_CORES) \
 	  --out build/signoff/lugger_ise_b0 --record || status=1; \

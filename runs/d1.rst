@@ -1,5 +1,5 @@
-Run d1: the routed netlist's functional miss, SRAM clock buffers, the A0 finishing round
-=========================================================================================
+Run d1: the routed netlist's functional miss, SRAM clock buffers, the A0 finishing rounds, B0
+=============================================================================================
 
 Run d1 is the frozen RTL of 83af870 taken through the whole flow from synthesis at 12 threads (NUM_CORES = 12, every stage), on a new machine whose build cache was empty. It starts from the flow of commit 2c0aadd for synthesis, floorplan and placement, and from the flow with SRAM clock buffers (below) from the clock tree on.
 
@@ -92,7 +92,7 @@ Finish: fill, the final report (the flow's own static IR analysis: 2.17% worst d
 The A0 finishing round
 ----------------------
 
-The round (make a0-eco, eco/round.tcl with the A0 steps) reads run d1's routed database and its flow SPEF, times func at the flow's 1000 ps at SS and FF, and writes variant d1_eco. Its own lines, first round (commit e065cd9, 12 threads, 32 min 41 s, peak 30.5 GB):
+The round (make a0-eco, eco/round.tcl with the A0 steps) reads run d1's routed database and its flow SPEF, times func at the flow's 1000 ps at SS and FF, and writes variant d1_eco. The first round's results are kept as d1_eco_r1, since the second (below) took the variant's name. Its own lines, first round (commit e065cd9, 12 threads, 32 min 41 s, peak 30.5 GB):
 
 ::
 
@@ -142,8 +142,8 @@ The clock moves went to the 40 latest clk_core port registers (fetch.refill_data
 
 Gate-level checks on run d1's routed database (before the round): scan shift through all 64 chains passes (24,690 flops, 459 shift cycles), the four-state reset check passes (19 control outputs), SLVT is 3.4% of 123,501 cells, and the floorplan check has no failure. The own clock-insertion check (30 ps window against each clock's register mean) has 1,112 misses at SS: clk_core port registers span 314.7 to 432.4 ps around a mean of 360.0 without derating, 150 of them more than 52.1 ps from that mean (147 in fetch).
 
-Sign-off of d1_eco
-------------------
+Sign-off of the first round (d1_eco_r1)
+---------------------------------------
 
 ``signoff run signoff/lugger_ise.toml -D variant=d1_eco -j 10 --out build/signoff/lugger_ise --record`` (about 88 minutes, beside the second round) gave:
 
@@ -187,3 +187,113 @@ Equivalence and RTL correspondence now pass on every register; they fail only be
 The routing, drc and lvs markers have one cause, which the routing check names: "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it". The finishing round wrote them after its extraction. The round now writes them first (eco/round.tcl); no round has run with that order yet, so the fix is unproved. The clk_core port skew is new against run c6: the latest port registers (fetch.refill_data and the unpacker's window registers) arrive 70 ps after the port-register mean, and the 40 moves of the round did not reach them all.
 
 Not run on d1_eco: the own clock-insertion, scan-shift and reset checks (they passed, except clock insertion, on run d1 before the round), the B0 round (a first attempt was stopped to make room for the second A0 round).
+
+The second finishing round (d1_eco)
+-----------------------------------
+
+The first round left clk_fabric's three port registers 87.0 ps early and 12 clock pins over the slew limit, both on the same cause: clk_fabric's valid registers and reset synchronizer hang on 110 um branch nets of its tree (clknet_3_4_0_clk_fabric and clknet_3_6_0_clk_fabric, BUFx12f drivers, 7 and 8 sinks, the gates at the east end), early and at 74.1 and 107.2 ps of transition at TT; six prefetch poison registers and prefetch.fill_slot[7] sat at 64 to 67 ps at the far end of a 38 um leaf. clk_core's late port registers were the read-data registers of fetch in ungated groups whose subtrees end about 70 ps after the mean, with no earlier leaf within 30 um (FLW-0981 in the first round's log). The moves of the first round cannot reach either: a leaf move needs a nearby leaf at the right time.
+
+The round now gives them clock buffers of their own (eco/clock_taps.tcl, commit 6aee2a9; the specification's Clock distribution table, row clock taps): clock pins over 58 ps at SS take a BUFx4f at their centre, fed from their own net; late port registers take a BUFx4f near them fed from an earlier tree net of the same clock and gate (at most two taps a net, 12 registers a tap, 24 taps a clock); early port registers take such buffers in series on their own pin, one a pass, each measured. It also repairs hold to 15 ps in place of 10 (the first round's route left 2 endpoints at -2.2 ps at FF) and runs the design-rule repair again after hold. A trial of the clock steps alone (ECO_TRIAL, 8 threads, 14 min 43 s) had put 23 taps on one net, clknet_leaf_10_clk_core, which led to the two-taps limit. The round (make a0-eco FLOW_VARIANT=d1 NUM_CORES=12, 49 min 0 s, peak 33.1 GB) printed:
+
+::
+
+    [INFO FLW-0986] eco: 7 clock pins of clknet_2_2__leaf_clk_core_group_84 behind eco_clock_d1_eco_1 for slew
+    [INFO FLW-0986] eco: 2 clock pins of clknet_3_4_0_clk_fabric behind eco_clock_d1_eco_2 for slew
+    [INFO FLW-0986] eco: 1 clock pins of clknet_3_6_0_clk_fabric behind eco_clock_d1_eco_3 for slew
+    [INFO FLW-0987] eco: clk_core: 515 of 3412 port registers beyond 45.0 ps of the mean 387.9 ps before the taps
+    [INFO FLW-0987] eco: clk_fabric: 3 of 1155 port registers beyond 42.9 ps of the mean 265.1 ps before the taps
+    [INFO FLW-0991] eco: clk_core: 261 of 3412 port registers beyond 45.0 ps of the mean 385.8 ps after the taps, worst 55.9 ps (estimate)
+    [INFO FLW-0991] eco: clk_fabric: 0 of 1155 port registers beyond 42.9 ps of the mean 265.3 ps after the taps, worst 0.0 ps (estimate)
+    [INFO FLW-0992] eco: 55 clock buffers added.
+    [INFO RSZ-0046] Found 13819 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2622 hold buffers.
+    eco: hold repair stopped (RSZ-0060)
+    [INFO RSZ-0034] Found 36 slew violations.
+    eco: 11281 cells placed, 22532 nets to reroute
+
+The 24 taps of clk_core took 176 registers, 22 taps from the ungated groups 48 to 54 (fetch's read-data registers, 442 to 458 ps against the round's mean) and two from groups 0 and 17; 21 early-register buffers went to payload.skid_register slices (about 340 ps), and four passes on clk_fabric took tx.west_valid and the other valid register on its net from 155.4 to 216.7 ps and then within the aim. Hold at 15 ps found 13,819 endpoints, the taps having moved port registers earlier, and the repair stopped at its cap of 2% of the instances (2,622 buffers). The second design-rule repair found 36 slew violations and changed nothing: on nets with routed parasitics it inserted no buffer and resized no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at 1000 ps, flow SPEF
+     - setup SS worst (ps)
+     - setup SS total
+     - hold SS worst
+     - hold FF worst
+     - hold FF total
+   * - run d1, routed
+     - -54.1
+     - -637.5
+     - -3.8
+     - -20.6
+     - -208.8
+   * - after the clock moves and taps
+     - -54.1
+     - -637.5
+     - -44.6
+     - -66.8
+     - -5,519.5
+   * - after repair, before routing
+     - -36.1
+     - -628.6
+     - +17.1
+     - -7.3
+     - -7.3
+   * - d1_eco, routed and extracted
+     - -36.6
+     - -436.4
+     - +15.4
+     - -7.2
+     - -13.0
+
+Detailed routing ended with the 3 M4 violations at the macro abutment. The database and DEF were written before extraction.
+
+Sign-off of d1_eco
+------------------
+
+``signoff run signoff/lugger_ise.toml -D variant=d1_eco -j 8 --out build/signoff/lugger_ise`` (63 minutes, beside the B0 round; verdict lines in runs/excerpts/d1_eco_signoff.txt):
+
+::
+
+    SIGNOFF FAIL lugger_ise (not signed off): 22 passed; failed: drc, lvs, record; open: routing, slack, clocks, electrical
+
+drc and lvs pass on every item and fail only on their pending rows, now removed: writing the database before extraction kept the router's patches, which proves the fix of commit 6e438a2 (first round: 13,697 corner-spacing markers, 22 wires missing from the GDS). record failed on the cell area (20,419 um2 against 19,552 recorded, the round's buffers); the figures were recorded again from this database with ``--only placement,slack,power,routing --record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first round (d1_eco_r1)
+     - second round (d1_eco)
+   * - clk_core port skew, SS / TT / FF
+     - 70.6 / 66.4 / 64.0 ps; 48 / 127 / 153 registers over
+     - 69.5 / 65.6 / 62.5 ps; 48 / 73 / 112 registers over (unpacker.window[0].block_register.slice[1].value[8] the latest)
+   * - clk_fabric port skew, SS
+     - 87.0 ps, 3 registers
+     - met at every corner
+   * - clock-pin slew, TT
+     - 107.2 ps, 12 pins
+     - met
+   * - setup, SS
+     - +15.8 ps
+     - -4.5 ps on 2 endpoints (hdr_valid into header.invalidate_remaining[5])
+   * - hold, FF
+     - -2.2 ps, 2 endpoints
+     - -7.2 ps, 2 endpoints (prefetch.g_bank[2].poison[10] into read_poison)
+   * - data slew, SS
+     - 4 pins, 0.3262 ns
+     - 8 pins, 0.3995 ns (the QN net of prefetch.g_channel[0].data[167], 76 um, with a hold buffer 40 um from the flop)
+   * - routing, drc, lvs
+     - 13,697 markers, 22 wires missing
+     - 3 M4 spacing at the macro abutment; drc and lvs met
+   * - static IR drop
+     - 2.82% VDD, 1.70% VSS
+     - 2.89% VDD, 1.71% VSS (runs/excerpts/d1_eco_ir_map.txt)
+   * - power, TT
+     - 207.4 mW
+     - 208.3 mW
+
+The clock class fell from 8 failing items to 3. What limits the rest: clk_core's port skew is measured against sign-off's mean (367.0 ps at SS), 19 ps below the round's own estimate of the mean (385.8 ps) from the flow's SPEF, and the unpacker's window registers that sign-off finds latest were inside the round's aim; the taps' limit of 24 a clock went to fetch's groups first. The setup miss is a port path into a register that a tap made earlier; the hold miss and the slew miss are the hold repair's own (13,819 endpoints repaired at 15 ps where 10 ps had needed 2,774), and the design-rule repair does not act on nets with routed parasitics.
+
+Project checks on d1_eco: scan shift through all 64 chains passes (24,690 flops, 459 shift cycles), the four-state reset check passes (19 control outputs), SLVT is 3.2% of 134,774 cells (limit 28% at A0), the floorplan check passes on the routed database (placed utilization 54.6% without fill and decap, macros included) and the clock-insertion check has 1,040 misses at SS and 733 at FF (30 ps window; run d1: 1,112 at SS).

@@ -2,6 +2,8 @@ import math
 import re
 import sys
 
+import os
+
 import odb
 
 UTILIZATION_PCT = 48.0
@@ -105,8 +107,11 @@ def check_outline(block, dbu, report):
     start = 100 * (float(report["cell_area_um2"]) + float(report["macro_area_um2"])) / core_area
     if abs(start - UTILIZATION_PCT) > 0.5:
         fail(f"starting utilization {start:.2f}%, target {UTILIZATION_PCT}%")
+    # fill and decap cells, placed only after routing, are not counted
     placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
-                 for inst in block.getInsts())
+                 for inst in block.getInsts()
+                 if inst.getMaster().getType() != "CORE_SPACER"
+                 and not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
     placed_pct = 100 * placed / core_area
     if placed_pct > PLACED_UTILIZATION_MAX_PCT:
         fail(f"placed utilization {placed_pct:.1f}%, over {PLACED_UTILIZATION_MAX_PCT}%")
@@ -351,9 +356,12 @@ def main(work, variant, configs):
     results = f"{work}/results/{variant}"
     with open(f"{work}/reports/{variant}/die_size.txt") as lines:
         report = dict(line.split(None, 1) for line in lines if line.strip())
+    # the placed database unless FLOORPLAN_ODB names another, such as the
+    # routed database of the A0 finishing round
+    database = os.environ.get("FLOORPLAN_ODB") or f"{results}/3_place.odb"
     db = odb.dbDatabase.create()
-    if odb.read_db(db, f"{results}/3_place.odb") is None:
-        raise OSError(f"cannot read {results}/3_place.odb")
+    if not os.path.isfile(database) or odb.read_db(db, database) is None:
+        raise OSError(f"cannot read {database}")
     block = db.getChip().getBlock()
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
