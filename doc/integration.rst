@@ -12,6 +12,30 @@ rst_core_n must also reset every clk_core neighbour: the header and payload sour
 
 rst_fabric_n resets only the pass-through's valid bits, and rst_csr_n only the register port's handshake.
 
+Reset sequence, for each domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronizer
+     - after the pin rises
+     - what the chip must do
+   * - rst_core_n
+     - core_reset, on clk_core
+     - the core leaves reset two or three clk_core cycles later; the key cache one cycle after the other units (specification, Key cache)
+     - run clk_core during and after the reset; reset the header, payload and completion neighbours and the AXI interconnect ports with the same pin; before a core reset alone, set DRAIN and wait for IDLE
+   * - rst_fabric_n
+     - tx.fabric_reset, on clk_fabric
+     - tx_out_valid stays low until three cycles after the first tx_in_valid that follows the release
+     - run clk_fabric during and after the reset
+   * - rst_csr_n
+     - csr.csr_reset on clk_csr and csr.handshake_reset on clk_core
+     - an access is acknowledged once both synchronizers are released and the core is out of reset; an access made before then waits
+     - run clk_csr and clk_core; a register-port reset alone abandons a half-done access and keeps the registers
+
+Every ready and valid output falls as soon as its domain's reset is asserted, without a clock edge, and stays low until the synchronized reset is released. The four-state reset of every output is simulated at gate level on the routed netlist (make reset-x).
+
 Ports tied at integration
 -------------------------
 
@@ -48,10 +72,235 @@ Power
 
 The block's supply straps are on M8 (horizontal) and M9 (vertical), and its VDD and VSS are reached from the chip's grid on M9. The block's own static drop limit is 3% of the supply, so the chip's grid above it must leave room for that share within the chip's total drop budget, because the drops of the two levels add. The block's sign-off feeds each rail at bump sites 50 um apart, as points on the M9 straps under each pad.
 
+On the A0 database (run d1_eco, sign-off at TT on the bench's workload between its first and last payload beats), the block takes 208.3 mW, of which 130.5 mW in the macros, whose power comes from their Liberty views only and is an estimate. Its static drop is 2.89% of the supply on VDD and 1.71% on VSS, so of a chip budget of 3% the block takes up to 2.89 points on VDD and leaves 0.11 points for the chip's grid and package above it. The drop map is in runs/excerpts/d1_eco_ir_map.txt.
+
+Clocks at the pins
+------------------
+
+Each clock is built inside the block from its port, and the chip's tree balances to the block's insertion. The arrival at the registers' clock pins of the A0 database, from the port, with the extracted parasitics (sign-off's timing tables, func mode; make integration-tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - clock pins
+     - SS min / median / max (ps)
+     - TT min / median / max (ps)
+     - FF min / median / max (ps)
+   * - clk_core
+     - 22,892
+     - 288.2 / 361.4 / 486.1
+     - 213.6 / 267.3 / 380.4
+     - 171.6 / 216.6 / 322.3
+   * - clk_csr
+     - 77
+     - 75.1 / 76.4 / 78.4
+     - 52.5 / 54.0 / 55.9
+     - 40.5 / 42.2 / 44.2
+   * - clk_fabric
+     - 1,733
+     - 174.5 / 237.0 / 275.1
+     - 128.3 / 182.1 / 218.8
+     - 103.1 / 152.6 / 188.6
+
+The ports' budgets (specification, Timing plan) count from the mean arrival at each clock's port registers, which sign-off gives as 367.0 ps at SS, 275.2 ps at TT and 225.7 ps at FF for clk_core, 243.1, 187.2 and 157.0 ps for clk_fabric, and 76.7, 54.1 and 42.3 ps for clk_csr. A top that clocks a neighbour at the block's mean arrival sees the budgets as written. clk_core's port registers are not all within the specification's 5% of that mean: 48 of 3,465 are up to 69.5 ps late at SS (the sign-off clocks check, open), which the port table below includes.
+
+Port timing
+-----------
+
+Each port's budget is a fraction of its clock's period outside the block: 40% for the header, payload, completion and pass-through, 50% for the masters and the register port, with a BUFx4 driver and a 4 fF load on every port in the block's SDC. The worst slack of the port paths inside the block, by interface, at each corner of the A0 sign-off (run d1_eco, 1041.6 ps), is the margin left to the block's side of each budget. The header input's -4.5 ps at SS is an open miss (hdr_valid into header.invalidate_remaining[5]), and every port meets hold at FF by at least 1.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - setup SS (ps)
+     - hold SS (ps)
+     - setup TT (ps)
+     - hold TT (ps)
+     - hold FF (ps)
+   * - cpl
+     - input
+     - +79.1
+     - +115.4
+     - +202.3
+     - +46.3
+     - +11.5
+   * - cpl
+     - output
+     - +222.3
+     - +156.2
+     - +332.9
+     - +108.3
+     - +79.7
+   * - csr
+     - input
+     - +4464.9
+     - +48.5
+     - +4539.8
+     - +30.9
+     - +16.0
+   * - csr
+     - output
+     - +4516.1
+     - +96.9
+     - +4574.2
+     - +63.5
+     - +44.1
+   * - hdr
+     - input
+     - -4.5
+     - +94.1
+     - +212.4
+     - +36.7
+     - +5.5
+   * - hdr
+     - output
+     - +217.9
+     - +214.9
+     - +324.9
+     - +158.5
+     - +123.7
+   * - pld
+     - input
+     - +119.7
+     - +8.5
+     - +275.6
+     - +9.3
+     - +6.8
+   * - pld
+     - output
+     - +191.0
+     - +190.0
+     - +312.2
+     - +120.4
+     - +79.9
+   * - rd
+     - input
+     - +73.5
+     - +51.5
+     - +219.2
+     - +24.5
+     - +1.3
+   * - rd
+     - output
+     - +49.8
+     - +114.5
+     - +139.4
+     - +90.3
+     - +76.4
+   * - tx
+     - input
+     - +59.7
+     - +22.3
+     - +150.2
+     - +16.2
+     - +11.3
+   * - tx
+     - output
+     - +196.1
+     - +87.9
+     - +314.5
+     - +56.1
+     - +34.8
+   * - wr0
+     - input
+     - +53.6
+     - +49.3
+     - +175.1
+     - +28.4
+     - +17.1
+   * - wr0
+     - output
+     - +48.4
+     - +94.8
+     - +140.7
+     - +67.0
+     - +49.9
+   * - wr1
+     - input
+     - +42.5
+     - +37.7
+     - +164.3
+     - +27.6
+     - +15.4
+   * - wr1
+     - output
+     - +83.6
+     - +70.7
+     - +181.3
+     - +41.4
+     - +25.0
+   * - wr2
+     - input
+     - +44.5
+     - +44.3
+     - +162.4
+     - +31.4
+     - +21.9
+   * - wr2
+     - output
+     - +65.5
+     - +73.8
+     - +165.7
+     - +41.2
+     - +23.4
+   * - wr3
+     - input
+     - +50.3
+     - +51.0
+     - +148.5
+     - +38.0
+     - +22.4
+   * - wr3
+     - output
+     - +54.1
+     - +68.5
+     - +135.0
+     - +39.9
+     - +23.7
+
+At B0 (1,000 ps) the same budgets keep their fractions; the B0 figures are in the run record of the B0 round (runs/d1.rst).
+
+Macro timing views
+------------------
+
+The kit's fakeram and fakeregfile macros have typical Liberty views only. Sign-off applies them at every corner with a 10% derate, and every figure that rests on them (read paths from the memories, paths into their inputs, their clock pins' arrival, their power) is an estimate, as sign-off itself notes.
+
+Views and rebuilding
+--------------------
+
+``make views`` writes, for A0 (``build/views/a0``) and B0 (``build/views/b0``): the GDS, an abstract LEF, a Liberty timing view for each of the slow, typical and fast corners, each written in a session of its own (with several corners loaded, the fast view gets the slow corner's clock-to-output), the final netlist, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner) and the SDC of the func and shift modes as read. The views are written without the SDC's port driver, since a Liberty view counts a driving cell into every arc. Both levels took 17 min 46 s (on d1_eco and b0/round1, beside other runs). The views are built, not committed.
+
+A0 and B0 rebuild from a clean checkout with ``make signoff`` (the flow to GDS, the A0 finishing round, the A0 sign-off, the project's own checks, the B0 timing rounds and the B0 sign-off); ``make eco`` reruns the B0 rounds alone on an existing A0 database. The README gives the times of each stage.
+
 Scan
 ----
 
-Scan is stitched inside the block by location. Each chain holds flip-flops of one clock domain only and at most 400 of them. scan_in[i] and scan_out[i] are the ends of chain i. The chains of each domain are numbered from 0 in the order core, fabric, register port, and the chain count of each domain follows from its flop count. SDFH scan flip-flops have only an inverted output, so a chain inverts data by the parity of its length, and the test program must allow for it. In shift mode scan_en and scan_mode are held at 1 and each clock runs at 10 ns from its own port.
+Scan is stitched inside the block by location. Each chain holds flip-flops of one clock domain only and at most 400 of them, so no lockup latch is needed. scan_in[i] and scan_out[i] are the ends of chain i. The chains of each domain are numbered from 0 in the order core, fabric, register port, and the chain count of each domain follows from its flop count. In run d1 (the flow's scan report, build/flow/reports/asap7/lugger_ise/d1/scan_chains.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops
+     - length of each chain
+   * - 0 to 57
+     - clk_core
+     - 22,886
+     - 394 or 395
+   * - 58 to 62
+     - clk_fabric
+     - 1,731
+     - 346 or 347
+   * - 63
+     - clk_csr
+     - 73
+     - 73
+
+SDFH scan flip-flops have only an inverted output, so a chain inverts data by the parity of its length, and the test program must allow for it. In shift mode scan_en and scan_mode are held at 1 and each clock runs at 10 ns from its own port; scan_mode holds every synchronized reset inactive and every memory disabled, and scan_en opens every clock gate. The shift of every chain is simulated at gate level on the routed netlist (make scan-shift).
 
 Sign-off configuration
 ----------------------

@@ -226,8 +226,8 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 3 (M4 spacing at abutting macros)
      - not measured
      - d1.rst
-   * - d1_eco
-     - e065cd9 (A0 finishing round on run d1's routed database, 12 threads)
+   * - d1_eco_r1
+     - e065cd9 (first A0 finishing round on run d1's routed database, 12 threads; ran as d1_eco and kept under this name)
      - GDS; whole sign-off run: SIGNOFF FAIL (equiv and rtl stale rows only, lvs failed; routing, drc, slack, clocks, electrical open)
      - -54.1 before the round; -27.0 after its repair, before routing
      - routed database, flow SPEF, 1000 ps
@@ -236,4 +236,26 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 
      - 13,697 corner-spacing markers at sign-off (patches dropped by extraction)
      - not measured
+     - d1.rst
+   * - d1_eco
+     - 6aee2a9 (second A0 finishing round on run d1's routed database: clock taps, hold to 15 ps; 12 threads, 49 min, 33.1 GB)
+     - GDS; whole sign-off run: SIGNOFF FAIL (drc, lvs on stale rows only, record on the cell area; routing, slack, clocks, electrical open); the A0 database
+     - -36.1 after its repair, before routing; -36.6 routed; sign-off at 1041.6 ps: -4.5 (2 endpoints)
+     - routed database, flow SPEF, 1000 ps; sign-off, extracted, 1041.6 ps
+     - -628.6 before routing; -436.4 routed
+     - flow: FF -7.3 after repair, -7.2 routed; sign-off: SS +8.5, FF -7.2 (2 endpoints); 2,622 hold buffers
+     - 
+     - 3 (M4 spacing at abutting macros); drc and lvs met at sign-off
+     - 20,419 (sign-off)
+     - d1.rst
+   * - b0/round1
+     - 6aee2a9 (B0 timing round on d1_eco, 6 threads, 59 min, 29.2 GB)
+     - GDS; whole sign-off run with signoff/lugger_ise_b0.toml: SIGNOFF FAIL (slack, frozen, equiv, drc, lvs met; routing, clocks, electrical failed for want of B0 pending rows; power and ir on the workload period, run again)
+     - -36.2 before; +10.1 after its repair; +4.4 routed; sign-off at 1000 ps: +4.4
+     - routed database, flow SPEF, 1000 ps; sign-off, extracted, 1000 ps
+     - 0 after repair
+     - flow: FF -7.2 before, +5.5 after repair, -12.2 routed; sign-off: SS +7.1, FF +1.1, met; 238 hold cells
+     - 
+     - 3 (M4 spacing at abutting macros)
+     - 20,444 (sign-off)
      - d1.rst

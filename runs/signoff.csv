@@ -19,3 +19,22 @@ lugger_ise,setup_slack_ns,-0.004499
 lugger_ise,synth_cells,100908
 lugger_ise,timed_endpoints,109743
 lugger_ise,wire_length_um,1.56455e+06
+lugger_ise_b0,bench_beat_to_write_cycles,6
+lugger_ise_b0,bench_cycles,4651
+lugger_ise_b0,bench_latency_payload_bytes_per_cycle,64
+lugger_ise_b0,bench_payload_bytes_per_cycle,64
+lugger_ise_b0,bench_random_payload_bytes_per_cycle,50.46
+lugger_ise_b0,bench_traffic_end_ns,3593.5
+lugger_ise_b0,bench_traffic_start_ns,927
+lugger_ise_b0,cell_area_um2,20444
+lugger_ise_b0,core_area_um2,66114
+lugger_ise_b0,die_area_um2,67260.2
+lugger_ise_b0,excepted_endpoints,324
+lugger_ise_b0,exceptions,14
+lugger_ise_b0,hold_slack_ns,0.001054
+lugger_ise_b0,max_delays_ns,11.9523
+lugger_ise_b0,period_ns,1
+lugger_ise_b0,setup_slack_ns,0.004447
+lugger_ise_b0,synth_cells,100908
+lugger_ise_b0,timed_endpoints,109743
+lugger_ise_b0,wire_length_um,1.56606e+06

@@ -122,9 +122,10 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched by location after global placement"
 
 # Power is taken over the workload's payload traffic, between the marks that
-# the bench prints, so the reset and the idle tail do not dilute it.
+# the bench prints, so the reset and the idle tail do not dilute it. The bench
+# runs clk_core at the B0 period.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
