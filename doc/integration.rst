@@ -72,7 +72,7 @@ Power
 
 The block's supply straps are on M8 (horizontal) and M9 (vertical), and its VDD and VSS are reached from the chip's grid on M9. The block's own static drop limit is 3% of the supply, so the chip's grid above it must leave room for that share within the chip's total drop budget, because the drops of the two levels add. The block's sign-off feeds each rail at bump sites 50 um apart, as points on the M9 straps under each pad.
 
-On the A0 database (run d1_eco, sign-off at TT on the bench's workload between its first and last payload beats), the block takes 208.3 mW, of which 130.5 mW in the macros, whose power comes from their Liberty views only and is an estimate. Its static drop is 2.89% of the supply on VDD and 1.71% on VSS, so of a chip budget of 3% the block takes up to 2.89 points on VDD and leaves 0.11 points for the chip's grid and package above it. The drop map is in runs/excerpts/d1_eco_ir_map.txt.
+On the A0 database (run d1_eco, sign-off at TT on the bench's workload between its first and last payload beats), the block takes 208.3 mW, of which 130.5 mW in the macros, whose power comes from their Liberty views only and is an estimate. Its static drop is 2.89% of the supply on VDD and 1.71% on VSS, so of a chip budget of 3% the block takes up to 2.89 points on VDD and leaves 0.11 points for the chip's grid and package above it. At B0 (b0/round1, the workload at 1,000 ps) the block takes 214.9 mW (134.0 mW in the macros) and drops 2.997% on VDD and 1.749% on VSS: the whole of a 3% chip budget on VDD, with its worst point at the SRAM clock buffer beside channels[2]'s track memory, so a chip that holds its total to 3% needs a budget of its own above the block or a block drop limit below the specification's. The drop map is in runs/excerpts/d1_eco_ir_map.txt.
 
 Clocks at the pins
 ------------------

@@ -297,3 +297,45 @@ drc and lvs pass on every item and fail only on their pending rows, now removed:
 The clock class fell from 8 failing items to 3. What limits the rest: clk_core's port skew is measured against sign-off's mean (367.0 ps at SS), 19 ps below the round's own estimate of the mean (385.8 ps) from the flow's SPEF, and the unpacker's window registers that sign-off finds latest were inside the round's aim; the taps' limit of 24 a clock went to fetch's groups first. The setup miss is a port path into a register that a tap made earlier; the hold miss and the slew miss are the hold repair's own (13,819 endpoints repaired at 15 ps where 10 ps had needed 2,774), and the design-rule repair does not act on nets with routed parasitics.
 
 Project checks on d1_eco: scan shift through all 64 chains passes (24,690 flops, 459 shift cycles), the four-state reset check passes (19 control outputs), SLVT is 3.2% of 134,774 cells (limit 28% at A0), the floorplan check passes on the routed database (placed utilization 54.6% without fill and decap, macros included) and the clock-insertion check has 1,040 misses at SS and 733 at FF (30 ps window; run d1: 1,112 at SS).
+
+The B0 timing round (b0/round1)
+-------------------------------
+
+``make eco FLOW_VARIANT=d1 ECO_FROM=d1_eco ECO_ROUNDS=1 ECO_THREADS=6`` (eco/round.tcl without the A0 clock steps: design rules, setup by threshold swaps and sizing, hold at 10 ps with the delay cells freed, touched nets routed again, at 1000 ps with d1_eco's extracted SPEF; 59 min 25 s, peak 29.2 GB) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at 1000 ps, flow SPEF
+     - setup SS worst (ps)
+     - setup SS total
+     - hold SS worst
+     - hold FF worst
+   * - d1_eco (A0)
+     - -36.2
+     - -433.7
+     - +11.3
+     - -7.2
+   * - after repair, before routing
+     - +10.1
+     - 0
+     - +14.6
+     - +5.5
+   * - b0/round1, routed and extracted
+     - +4.4
+     - 0
+     - +3.5
+     - -12.2
+
+The design-rule repair found 22 slew violations on the extracted parasitics and inserted 4 buffers and resized one cell; setup repair resized 49 cells (47 threshold swaps, 2 upsized); hold repair added 238 HB4xp67 cells and the single-pin pass one HB2xp67. 250 cells were placed and 502 nets routed again; detailed routing ended with the 3 M4 violations at the macro abutment. The instance count (make eco-touched): 243 added, 0 removed, 50 resized, 0 moved, 293 of 134,796 A0 instances (0.217%, limit 4%); SLVT is 3.2% of 135,017 cells (limit 32%). A second round, started for the FF hold that the flow's own timing showed after routing, stopped before its detailed route for want of memory (17 GB free beside two sign-off runs) and was not kept, since sign-off found hold met.
+
+Sign-off of b0/round1
+---------------------
+
+``signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1 -j 6 --out build/signoff/lugger_ise_b0 --record`` (verdict lines in runs/excerpts/b0_round1_signoff.txt):
+
+::
+
+    SIGNOFF FAIL lugger_ise_b0 (not signed off): 24 passed; failed: routing, power, ir, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Slack passes at every corner and mode at 1000 ps: setup +4.4 ps at SS, +116.7 at TT, +162.7 at FF; hold +7.1 ps at SS, +7.6 at TT, +1.1 at FF. The frozen check passes (logic, clock tree, pins, pin order, outline and the supply layers above M7 as at A0), and so do equivalence, RTL correspondence, the gate-level bench, crossings, drc and lvs. Open: the 3 M4 spacing violations at the macro abutment (as A0), 7 pins over the data slew limit (worst 0.3282 ns at input2360/A; the round's first design-rule repair fixed the A0 database's worst nets, up to 0.3995 ns, and left these), and clk_core's port skew as at A0 (the tree is frozen). routing, clocks and electrical failed, rather than stood open, because signoff/pending had no B0 rows; the rows are added. power failed on the configuration, whose workload ran clk_core at the A0 period ("the workload test=workload runs clk_core at 1.042 ns, and the mode func signs it off at 1 ns"), and ir, which needs the workload's power, could not run. The configuration now passes the bench +period_ns=1.0, and ``signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1 --only power,ir --record -j 6 --out build/signoff/b0_power`` passed both: 214.9 mW at TT (134.0 mW in the macros, an estimate), static drop 2.9971% on VDD (21 mV at the SRAM clock buffer of channels[2]'s track memory, 0.003 points under the limit) and 1.7493% on VSS.

@@ -34,6 +34,7 @@ lugger_ise_b0,exceptions,14
 lugger_ise_b0,hold_slack_ns,0.001054
 lugger_ise_b0,max_delays_ns,11.9523
 lugger_ise_b0,period_ns,1
+lugger_ise_b0,power_mw,214.856
 lugger_ise_b0,setup_slack_ns,0.004447
 lugger_ise_b0,synth_cells,100908
 lugger_ise_b0,timed_endpoints,109743
