@@ -37,11 +37,11 @@ proc net_driver {net} {
   return ""
 }
 
-# the clock port and the gate above a clock pin: the first clock gate on the
-# way up, or "free" for a register that only buffers separate from its port
-proc clock_source {iterm} {
+# the clock port and the gate above a net: the first clock gate on the way
+# up, or "free" for a net that only buffers (cells matching "through")
+# separate from its port
+proc net_source {net through} {
   set gate free
-  set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -54,13 +54,18 @@ proc clock_source {iterm} {
     if {[string match ICG* $master]} {
       if {$gate eq "free"} { set gate [$inst getName] }
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp $through $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
     }
   }
   return ""
+}
+
+# the same for a clock pin, through buffers and inverters
+proc clock_source {iterm} {
+  return [net_source [$iterm getNet] {^(BUF|INV)}]
 }
 
 # registers in the combinational fan-out of the data inputs and the fan-in
@@ -109,13 +114,18 @@ foreach term [$block getBTerms] {
   }
 }
 
-proc clock_arrival {inst} {
-  set pin [sta::find_pin "[$inst getName]/CLK"]
+# latest rising arrival at a pin of an instance, in ps
+proc pin_arrival {inst term} {
+  set pin [sta::find_pin "[$inst getName]/$term"]
   if {$pin eq "NULL" || $pin eq ""} { return "" }
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} { return "" }
   return [expr {[$path arrival] * 1e12}]
+}
+
+proc clock_arrival {inst} {
+  return [pin_arrival $inst CLK]
 }
 
 # arrivals are read from the timing graph, which a slack report brings up to

@@ -18,8 +18,8 @@
 #   time, each measured, until they are within the aim (clk_fabric's
 #   tx.east_valid stood 87.0 ps before its mean in run d1_eco, against 47.6).
 #
-# Sourced by eco/round.tcl after eco/clock_ports.tcl, whose procedures and
-# port-register list it uses. The new nets are added to ::clock_port_nets
+# Sourced by eco/round.tcl after eco/clock_ports.tcl, whose procedures
+# (net_source, pin_arrival, clock_arrival) and port-register list it uses. The new nets are added to ::clock_port_nets
 # for routing. Arrivals of the new nets are placement estimates, with the
 # routed parasitics read again for every other net.
 
@@ -44,15 +44,6 @@ proc refresh_parasitics {} {
     read_spef -corner $corner $spef
   }
   report_worst_slack -max -digits 1
-}
-
-proc pin_arrival {inst term} {
-  set pin [sta::find_pin "[$inst getName]/$term"]
-  if {$pin eq "NULL" || $pin eq ""} { return "" }
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} { return "" }
-  return [expr {[$path arrival] * 1e12}]
 }
 
 # a buffer at (x, y) fed from net "from", driving the clock pins "sinks"
@@ -84,30 +75,6 @@ proc centre {iterms} {
     incr sy $y
   }
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
-}
-
-# the clock source of a net, as clock_source gives it for a pin on the net
-proc net_source {net} {
-  set gate free
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      set term [lindex [$net getBTerms] 0]
-      if {$term eq ""} { return "" }
-      return [list [$term getName] $gate]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      if {$gate eq "free"} { set gate [$inst getName] }
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^BUF} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
 }
 
 # 1. clock pins over the slew aim, by net
@@ -143,7 +110,7 @@ proc walk_tree {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|ICG)} $master] || [string match sram_clock* $name]} return
-    dict set ::tree_nets $name [list $net $inst [net_source $net]]
+    dict set ::tree_nets $name [list $net $inst [net_source $net {^BUF}]]
     set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
   }
 }
