@@ -155,24 +155,41 @@ signoff:
 
 own-checks: $(OWN_CHECKS)
 
-# The A0 finishing round: the routed database's outlying port-register clock
-# pins moved to nearby leaves or given clock buffers of their own
-# (eco/clock_taps.tcl), clock pins over the slew aim buffered, design rules, setup and hold repaired at the
-# flow's 1000 ps with the routed parasitics, touched nets routed again
-# (eco/round.tcl). Its database is the A0 that sign-off judges and that the
-# B0 rounds start from.
+# The A0 finishing rounds, in two passes on the routed database. The first
+# (A0_PASS1) moves outlying port-register clock pins to nearby leaves or
+# gives them clock buffers of their own (eco/clock_taps.tcl), buffers clock
+# pins over the slew aim, and repairs design rules (eco/slew_fix.tcl on the
+# routed parasitics), setup and hold at the flow's 1000 ps, with the routed
+# parasitics; touched nets are routed again (eco/round.tcl). The second
+# (a0-finish) repairs design rules, setup and hold again on the first pass's
+# extracted parasitics, since the estimates that the first pass repairs new
+# nets on read long nets short. Its database is the A0 that sign-off judges
+# and that the B0 rounds start from.
 A0_VARIANT = $(FLOW_VARIANT)_eco
 A0_RESULTS = build/flow/results/asap7/lugger_ise/$(A0_VARIANT)
-.PHONY: a0-eco
+A0_PASS1 = $(A0_RESULTS)/pass1
+A0_FINISH_FROM ?= $(A0_PASS1)
+A0_HOLD_PERCENT = 4
+.PHONY: a0-eco a0-finish
 a0-eco:
-	rm -rf $(A0_RESULTS) && mkdir -p $(A0_RESULTS)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
-	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(A0_RESULTS) \
-	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_TAPS=1 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 \
-	  ECO_HOLD_MARGIN=15 \
+	rm -rf $(A0_RESULTS) && mkdir -p $(A0_PASS1)
+	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(A0_PASS1) \
+	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_TAPS=1 ECO_TAP_LIMIT=64 \
+	  ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=15 ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-098" $(A0_RESULTS)/round.log; exit 1; }
-	grep -E "^(eco|timing)|FLW-098" $(A0_RESULTS)/round.log
+	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-09[89]" $(A0_PASS1)/round.log; exit 1; }
+	grep -E "^(eco|timing)|FLW-09[89]" $(A0_PASS1)/round.log
+	$(MAKE) --no-print-directory a0-finish
+
+a0-finish:
+	mkdir -p $(A0_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
+	ECO_ODB=$(A0_FINISH_FROM)/6_final.odb ECO_SPEF=$(A0_FINISH_FROM)/6_final.spef ECO_OUT=$(A0_RESULTS) \
+	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=10 \
+	  ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
+	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-09[89]" $(A0_RESULTS)/round.log; exit 1; }
+	grep -E "^(eco|timing)|FLW-09[89]" $(A0_RESULTS)/round.log
 	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_RESULTS)
 
 # clock arrival at port registers and macro clock pins against the mean of

@@ -97,6 +97,8 @@ if {[eco_step ECO_TRIAL]} {
 # run c6's sign-off.
 if {[eco_step ECO_DESIGN_RULES]} {
   repair_design -slew_margin 10 -cap_margin 10
+  source [file join [file dirname [info script]] slew_fix.tcl]
+  fix_routed_slew start
 }
 
 # Setup is repaired by sizing and threshold swaps alone. Rebuffering builds
@@ -112,7 +114,10 @@ repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup -skip_pin_swap -s
 # reran the global router over the whole block, and the first ten had not
 # been placed after 40 minutes (run a1). Hold buffers are capped at 2% of the
 # instances a round, half the budget of all rounds together, and the round
-# goes on with the buffers placed when the cap stops the repair.
+# goes on with the buffers placed when the cap stops the repair. The A0
+# finishing round, which the B0 budget does not count, sets its own cap
+# (ECO_HOLD_PERCENT): in run d1's second finishing round the cap of 2%
+# stopped the repair (RSZ-0060) with fast-corner hold at -7.3 ps.
 estimate_parasitics -placement
 foreach corner {slow fast} spef $spef_files {
   read_spef -corner $corner $spef
@@ -126,8 +131,9 @@ if {[eco_step ECO_HOLD_CELLS]} {
 # finishing round, repaired to 10 ps, the detailed route left two scan links
 # at -2.2 ps at FF.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set hold_percent [expr {[info exists ::env(ECO_HOLD_PERCENT)] ? $::env(ECO_HOLD_PERCENT) : 2}]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -max_buffer_percent 2} message]} {
+    -skip_buffer_removal -max_buffer_percent $hold_percent} message]} {
   puts "eco: hold repair stopped ($message)"
 }
 if {[llength $hold_cells]} { set_dont_use $hold_cells }

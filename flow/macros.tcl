@@ -67,6 +67,17 @@ foreach name $index_macros {
   set array_y1 [expr {max($array_y1, $placed_y + $height)}]
 }
 
+# The read-side macros stand a gap above the array. Abutting it (runs a1,
+# c6 and d1), the key-cache macros' rd_out[0] lies on M4 48 nm above their
+# lower edge, and so 48 nm from the prefetch macros' M4 obstruction, where
+# the M4 spacing table of the technology LEF wants 72 nm between a wide
+# shape and a minimum wire: the router left three spacing violations
+# there. Two M4 pitches (96 nm) give that pin 144 nm, keep the macros' pins
+# on the M4 tracks, and leave no M4 track in the gap (a wire there would
+# need 72 nm on each side).
+set read_side_gap [expr {2.0 * $m4_pitch / $dbu}]
+set array_y1 [expr {$array_y1 + $read_side_gap}]
+
 # key cache: two facing pairs on the read side, on top of the array's west end
 lassign [size_of fakeram7_128x64] width height
 set key_macros [macros_of fakeram7_128x64]
