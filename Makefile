@@ -161,15 +161,20 @@ own-checks: $(OWN_CHECKS)
 # pins over the slew aim, and repairs design rules (eco/slew_fix.tcl on the
 # routed parasitics), setup and hold at the flow's 1000 ps, with the routed
 # parasitics; touched nets are routed again (eco/round.tcl). The second
-# (a0-finish) repairs design rules, setup and hold again on the first pass's
-# extracted parasitics, since the estimates that the first pass repairs new
-# nets on read long nets short. Its database is the A0 that sign-off judges
-# and that the B0 rounds start from.
+# (a0-finish) takes the clock steps and repairs design rules, setup and hold
+# again on the first pass's extracted parasitics, since the estimates that
+# the first pass places and repairs new nets on read long nets short: on run
+# d1_eco's extracted parasitics, 327 clk_core port registers stood beyond the
+# aim where that round's own estimate had left 261, and a trial of the
+# clock steps there (ECO_TRIAL, tap limit 64) took them to 48 with 49 taps,
+# the worst at 51.6 ps. Its database is the A0 that sign-off judges and that
+# the B0 rounds start from. A0_FINISH_CLOCK = 0 leaves the clock steps out.
 A0_VARIANT = $(FLOW_VARIANT)_eco
 A0_RESULTS = build/flow/results/asap7/lugger_ise/$(A0_VARIANT)
 A0_PASS1 = $(A0_RESULTS)/pass1
 A0_FINISH_FROM ?= $(A0_PASS1)
 A0_HOLD_PERCENT = 4
+A0_FINISH_CLOCK ?= 1
 .PHONY: a0-eco a0-finish
 a0-eco:
 	rm -rf $(A0_RESULTS) && mkdir -p $(A0_PASS1)
@@ -186,7 +191,8 @@ a0-finish:
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
 	ECO_ODB=$(A0_FINISH_FROM)/6_final.odb ECO_SPEF=$(A0_FINISH_FROM)/6_final.spef ECO_OUT=$(A0_RESULTS) \
 	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=10 \
-	  ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) \
+	  ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) ECO_CLOCK_PORTS=$(A0_FINISH_CLOCK) ECO_CLOCK_TAPS=$(A0_FINISH_CLOCK) \
+	  ECO_TAP_LIMIT=64 \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
 	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-09[89]" $(A0_RESULTS)/round.log; exit 1; }
 	grep -E "^(eco|timing)|FLW-09[89]" $(A0_RESULTS)/round.log
