@@ -182,8 +182,8 @@ a0-eco:
 	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_TAPS=1 ECO_TAP_LIMIT=64 \
 	  ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=15 ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-09[89]" $(A0_PASS1)/round.log; exit 1; }
-	grep -E "^(eco|timing)|FLW-09[89]" $(A0_PASS1)/round.log
+	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log; exit 1; }
+	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log
 	$(MAKE) --no-print-directory a0-finish
 
 a0-finish:
@@ -194,8 +194,8 @@ a0-finish:
 	  ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) ECO_CLOCK_PORTS=$(A0_FINISH_CLOCK) ECO_CLOCK_TAPS=$(A0_FINISH_CLOCK) \
 	  ECO_TAP_LIMIT=64 \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-09[89]" $(A0_RESULTS)/round.log; exit 1; }
-	grep -E "^(eco|timing)|FLW-09[89]" $(A0_RESULTS)/round.log
+	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_RESULTS)/round.log; exit 1; }
+	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_RESULTS)/round.log
 	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_RESULTS)
 
 # clock arrival at port registers and macro clock pins against the mean of
@@ -366,8 +366,8 @@ eco:
 	  out=$(ECO_RESULTS)/round$$round; mkdir -p $$out; \
 	  ECO_ODB=$$odb ECO_SPEF=$$spef ECO_OUT=$$out ECO_THREADS=$(ECO_THREADS) ECO_PERIOD=$(ECO_PERIOD) \
 	    ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	    > $$out/round.log 2>&1 || { grep -E "^(eco|timing)" $$out/round.log; exit 1; }; \
-	  grep -E "^(eco|timing)" $$out/round.log; \
+	    > $$out/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(099|10)" $$out/round.log; exit 1; }; \
+	  grep -E "^(eco|timing)|FLW-(099|10)" $$out/round.log; \
 	  $(MAKE) --no-print-directory eco-gds ECO_DIR=$$out || exit 1; \
 	  $(MAKE) --no-print-directory eco-touched ECO_ROUND_ODB=$$out/6_final.odb || exit 1; \
 	  odb=$$out/6_final.odb; spef=$$out/6_final.spef; \

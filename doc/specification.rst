@@ -236,8 +236,8 @@ clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock p
      - on the routed database, a port register more than 4.5% of the period from its clock's port-register mean at SS moves its clock pin to a leaf of the same clock and gate within 30 um whose registers arrive nearer the mean (at most two moved pins a leaf, 40 a round)
      - the port budgets allow 5% of the period; a small ungated group, as on clk_fabric, stands early
    * - clock taps
-     - in the same round, late port registers that no leaf within reach serves take a BUFx4f_ASAP7_75t_L near them (at most 12 registers each, 24 a clock) fed from the tree net of the same clock and gate whose arrival plus about 22 ps comes nearest the mean (at most two taps a net); early port registers take such buffers in series on their own pin, one at a time and each measured, up to four; register clock pins over 58 ps at SS take one at their centre
-     - the read-data registers of fetch sit in ungated groups whose subtrees end about 70 ps after the mean, with no earlier leaf within 30 um; clk_fabric's valid and reset-synchronizer registers hang on 110 um branch nets of its tree, early and at 74 to 107 ps of clock-pin transition at TT (run d1)
+     - in the same round, late port registers that no leaf within reach serves take a BUFx4f_ASAP7_75t_L near them (at most 12 registers each, 64 a clock a pass) fed from the tree net of the same clock and gate whose arrival plus about 22 ps comes nearest the mean (at most two taps a net); early port registers take such buffers in series on their own pin, one at a time and each measured, up to four; register clock pins over 58 ps at SS take one at their centre. The A0 round runs in two passes, the second on the first's extracted parasitics
+     - the read-data registers of fetch sit in ungated groups whose subtrees end about 70 ps after the mean, with no earlier leaf within 30 um; clk_fabric's valid and reset-synchronizer registers hang on 110 um branch nets of its tree, early and at 74 to 107 ps of clock-pin transition at TT (run d1). A pass places its new clock nets on placement estimates: on run d1_eco's extracted parasitics 327 clk_core port registers stood beyond the aim where that round's estimate had left 261
    * - hold
      - repaired at global routing, on global-route parasitics
      - the tree's arrivals at global routing differ from the placement estimate by tens of picoseconds in the congested south-west
@@ -285,7 +285,7 @@ Data flows from the south edge (headers, payload) to the north edge (read and wr
      - north, east of the read side
      - channel queues, AW and W registers, tracking macros
 
-In the array the first and third columns face east (MY) and the second and fourth face west (R0). The low macros of the four banks face the west channel and the high macros the east channel, so each channel takes 256 fill bits and gives 256 read bits; bank b sits in row b mod 2. Read data is registered once a half in its channel, from all four banks, and again at the unpacker east of the array, and the west channel's data crosses the two middle macros on M5 to M7. (With each bank's two macros facing one channel, each channel carried all 512 fill and 512 read bits, and global routing did not converge across the array: runs, first_full_pass.) The key-cache macros stand in facing pairs across a channel of their own. Macros keep their pin edges east or west, so their M4 pins are reached along M4. Rows beside a macro are at least 14 um wide or blocked, so every row has taps.
+In the array the first and third columns face east (MY) and the second and fourth face west (R0). The low macros of the four banks face the west channel and the high macros the east channel, so each channel takes 256 fill bits and gives 256 read bits; bank b sits in row b mod 2. Read data is registered once a half in its channel, from all four banks, and again at the unpacker east of the array, and the west channel's data crosses the two middle macros on M5 to M7. (With each bank's two macros facing one channel, each channel carried all 512 fill and 512 read bits, and global routing did not converge across the array: runs, first_full_pass.) The key-cache macros stand in facing pairs across a channel of their own. The read-side macros stand two M4 pitches (96 nm) above the array: abutting it, the key-cache macros' rd_out[0] pin, on M4 48 nm above their lower edge, lay 48 nm from the array's M4 obstruction, where the technology's M4 spacing table wants 72 nm beside a wide shape, and the router left three spacing violations there (runs a1, c6 and d1). Macros keep their pin edges east or west, so their M4 pins are reached along M4. Rows beside a macro are at least 14 um wide or blocked, so every row has taps.
 
 The pass-through band carries 577 wires on M4 and M6. M4 has a track every 48 nm and M6 every 64 nm, which gives 36.5 horizontal tracks a micrometre. At 75% use, with the rest left to the power grid's via stacks and to the south pins' nets, the bus takes 21 um, and the band is 30 um so that the stage columns and the south pins' registers fit beside it. The bus's pins on the west and east edges lie inside the band, split over M4 and M6. Its three stages are columns at the west edge, at mid-width and at the east edge, so each stage-to-stage hop is about 140 um, well inside a 952 ps period at the slow corner. Only the south pins' nets cross the band, on vertical layers.
 

@@ -304,7 +304,44 @@ if {$available < $route_memory} {
 }
 puts "eco: $available GB available for the detailed route"
 
-detailed_route -output_drc $round_out/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The detailed route can stop with DRT-1231 at a pin without an access
+# point on a net that the round did not touch (run d1_eco3: tx.west_data[505]'s
+# D, 44 minutes in). The wires of every net on that pin's cell are then
+# destroyed, and the route runs again, at most ECO_ROUTE_ATTEMPTS times.
+set route_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $round_out/detailed_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $round_out/5_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set stream [open $route_log]
+  set pins {}
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+    if {$pin_name ni $pins} { lappend pins $pin_name }
+  }
+  close $stream
+  if {$attempt >= $route_attempts || ![llength $pins]} {
+    utl::error FLW 1001 "eco: detailed route stopped in attempt $attempt: $message"
+  }
+  set destroyed 0
+  foreach pin_name $pins {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1002 "eco: detailed route stopped at $pin_name, whose cell is not in the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  utl::warn FLW 1003 "eco: detailed route attempt $attempt stopped at [llength $pins] pins without access ([join $pins {, }]); wires of $destroyed nets on their cells destroyed"
+}
 filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 global_connect
 check_placement -verbose
