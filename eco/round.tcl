@@ -308,7 +308,12 @@ puts "eco: $available GB available for the detailed route"
 # point on a net that the round did not touch (run d1_eco3: tx.west_data[505]'s
 # D, 44 minutes in). The wires of every net on that pin's cell are then
 # destroyed, and the route runs again, at most ECO_ROUTE_ATTEMPTS times.
-set route_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+# The retry runs in the same session, and it is off by default: in run d2's
+# first A0 pass the first two attempts stopped at DRT-1231 (the second at a
+# prefetch macro's pin, whose 526 nets lost their wires), and the third ended
+# its 64 iterations with 8,825 violations, shorts and end-of-line keep-outs
+# on M2 to M6 all over the block. A route from a fresh session is not written.
+set route_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
 for {set attempt 1} {1} {incr attempt} {
   set route_log $round_out/detailed_route_$attempt.log
   utl::teeFileBegin $route_log
@@ -341,6 +346,14 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   utl::warn FLW 1003 "eco: detailed route attempt $attempt stopped at [llength $pins] pins without access ([join $pins {, }]); wires of $destroyed nets on their cells destroyed"
+}
+if {[file exists $round_out/5_route_drc.rpt]} {
+  set stream [open $round_out/5_route_drc.rpt]
+  set route_violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+  puts "eco: $route_violations routing violations after the detailed route"
+} else {
+  puts "eco: the detailed route wrote no violation report"
 }
 filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 global_connect

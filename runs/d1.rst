@@ -339,3 +339,25 @@ Sign-off of b0/round1
     SIGNOFF FAIL lugger_ise_b0 (not signed off): 24 passed; failed: routing, power, ir, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
 Slack passes at every corner and mode at 1000 ps: setup +4.4 ps at SS, +116.7 at TT, +162.7 at FF; hold +7.1 ps at SS, +7.6 at TT, +1.1 at FF. The frozen check passes (logic, clock tree, pins, pin order, outline and the supply layers above M7 as at A0), and so do equivalence, RTL correspondence, the gate-level bench, crossings, drc and lvs. Open: the 3 M4 spacing violations at the macro abutment (as A0), 7 pins over the data slew limit (worst 0.3282 ns at input2360/A; the round's first design-rule repair fixed the A0 database's worst nets, up to 0.3995 ns, and left these), and clk_core's port skew as at A0 (the tree is frozen). routing, clocks and electrical failed, rather than stood open, because signoff/pending had no B0 rows; the rows are added. power failed on the configuration, whose workload ran clk_core at the A0 period ("the workload test=workload runs clk_core at 1.042 ns, and the mode func signs it off at 1 ns"), and ir, which needs the workload's power, could not run. The configuration now passes the bench +period_ns=1.0, and ``signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1 --only power,ir --record -j 6 --out build/signoff/b0_power`` passed both: 214.9 mW at TT (134.0 mW in the macros, an estimate), static drop 2.9971% on VDD (21 mV at the SRAM clock buffer of channels[2]'s track memory, 0.003 points under the limit) and 1.7493% on VSS.
+
+A second A0 pass on d1_eco (d1_eco3, a trial, not completed)
+-------------------------------------------------------------
+
+Sign-off's 8 slew pins on d1_eco were on nets whose placement estimate reads far less than their extracted wire: the net of _126579_/A1 (the QN of prefetch.g_channel[0].data[167], with a hold buffer 40 um away) read 250.7 ps at SS estimated and 399.5 ps extracted, and the net of _141655_/B (an INVx4 driving loads 57 um away) 83.6 ps and 327.3 ps, with 15.8 fF of estimated wire against 34.0 fF extracted (a probe script, not committed, on d1_eco's database and SPEF). The resizer's design-rule repair rebuilds a net from its estimate and so left both. The round's own extraction of d1_eco listed the same 8 pins at the same slews as sign-off.
+
+The rounds now fix the pins over the slew limit less 10% (288 ps) on the routed parasitics themselves (eco/slew_fix.tcl, commit 37ac773): where the driver's own output is over, or the loads lie within 20 um of it, the driver takes the next larger size of the same cell and flavour; farther loads take a BUFx4 halfway to their centre. make a0-eco now runs the A0 round in two passes, the second (make a0-finish) on the first's extracted parasitics, with a hold cap of 4% in place of 2%, since the cap had stopped d1_eco's hold repair at -7.3 ps (RSZ-0060).
+
+The second pass alone was tried on d1_eco (make a0-finish FLOW_VARIANT=d1 A0_VARIANT=d1_eco3 A0_FINISH_CLOCK=0 A0_FINISH_FROM=build/flow/results/asap7/lugger_ise/d1_eco NUM_CORES=6, commit 37ac773):
+
+::
+
+    timing before slow setup: worst -36.2 ps, total -433.7 ps
+    timing before fast hold: worst -7.2 ps, total -21.5 ps
+    [INFO FLW-0996] eco: slew start: prefetch.g_channel\[0\].data\[167\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L (370.1 ps at 3 pins)
+    [INFO FLW-0998] eco: slew start: 4 loads of _048221_ (327.3 ps, 58.4 um from the driver) behind eco_slew_d1_eco3_1
+    [INFO FLW-0999] eco: slew start: 22 nets over 288 ps, 20 cells resized or added
+    timing repair slow setup: worst -10.5 ps, total -36.5 ps
+    timing repair fast hold: worst 5.5 ps, total 0.0 ps
+    eco: 271 cells placed, 548 nets to reroute
+
+(at 1000 ps, before routing; the A0 period is 41.6 ps longer). Its detailed route stopped after 44 minutes with DRT-1231, "Pin tx.west_data\[505\]$_DFF_P_/D does not have access point", on a net that the pass had not touched. The rounds now destroy the wires of every net on such a pin's cell and route again, up to four times (commit 99cd10a). The pass was run again with that change: the first attempt stopped at the same pin, the wires of its 5 nets were destroyed (FLW-1003), and the second attempt completed its first iteration (4,369 violations) with no further stop. It was then stopped, to free memory for run d2's finishing pass (runs/d2.rst), and was not completed or signed off; the slew fix, the retry and the A0 second pass were next run on run d2.
