@@ -376,6 +376,16 @@ eco:
 # The round's GDS is merged by KLayout from its DEF, as in the flow's final
 # stage. The technology file's LEF paths count from the DEF's real folder, so
 # it is written beside the DEF. A linked DEF loses its vias, with warnings only.
+# the detailed route of a round (ECO_DIR) again in a fresh session, from its
+# global-route database, after destroying the wires at the pins that its
+# route stopped at (eco/route_again.tcl)
+.PHONY: eco-route-again
+eco-route-again:
+	ECO_OUT=$(ECO_DIR) ECO_THREADS=$(NUM_CORES) /usr/bin/time -v openroad -exit -no_splash eco/route_again.tcl \
+	  > $(ECO_DIR)/route_again.log 2>&1 || { grep -E "^eco|FLW-10" $(ECO_DIR)/route_again.log; exit 1; }
+	grep -E "^eco|FLW-10" $(ECO_DIR)/route_again.log
+	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(ECO_DIR)
+
 eco-gds:
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_DIR)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_DIR) --map-files

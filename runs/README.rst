@@ -259,3 +259,36 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 3 (M4 spacing at abutting macros)
      - 20,444 (sign-off)
      - d1.rst
+   * - d1_eco3
+     - 37ac773, 99cd10a (the A0 second pass alone on d1_eco, without the clock steps, 6 threads; a trial)
+     - stopped in its detailed route: DRT-1231 after 44 minutes; with the same-session retry, stopped after the second attempt's first iteration to free memory
+     - -36.2 before; -10.5 after its repair, before routing
+     - routed database, flow SPEF, 1000 ps
+     - -433.7 before; -36.5 after
+     - FF -7.2 before; +5.5 after the repair, before routing
+     - 
+     - not completed
+     - not measured
+     - d1.rst
+   * - d2
+     - 37ac773 (read-side macros 96 nm above the array; every stage at 12 threads)
+     - GDS
+     - -26.5 routed
+     - routed database, flow SPEF, 1000 ps
+     - -118.2
+     - SS -6.0, FF -47.1 routed (FF total -6,303.5 ps)
+     - none (1,803,753 um)
+     - 0
+     - not measured
+     - d2.rst
+   * - d2_eco/pass1
+     - 99cd10a (first A0 finishing pass on run d2: 41 clock moves, 68 clock buffers, 4,850 hold buffers; 12 threads, 1 h 18 min, 32.9 GB)
+     - routed with 8,825 violations after two same-session retries of the detailed route; not signed off
+     - -24.6 after its repair, before routing; -17.1 routed
+     - routed database, flow SPEF, 1000 ps
+     - -45.6 before routing; -23.2 routed
+     - +20.0 SS, +2.8 FF after the repair; +6.9 and +0.2 routed
+     - 
+     - 8,825 (shorts and end-of-line keep-outs on M2 to M6)
+     - not measured
+     - d2.rst

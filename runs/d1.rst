@@ -360,4 +360,4 @@ The second pass alone was tried on d1_eco (make a0-finish FLOW_VARIANT=d1 A0_VAR
     timing repair fast hold: worst 5.5 ps, total 0.0 ps
     eco: 271 cells placed, 548 nets to reroute
 
-(at 1000 ps, before routing; the A0 period is 41.6 ps longer). Its detailed route stopped after 44 minutes with DRT-1231, "Pin tx.west_data\[505\]$_DFF_P_/D does not have access point", on a net that the pass had not touched. The rounds now destroy the wires of every net on such a pin's cell and route again, up to four times (commit 99cd10a). The pass was run again with that change: the first attempt stopped at the same pin, the wires of its 5 nets were destroyed (FLW-1003), and the second attempt completed its first iteration (4,369 violations) with no further stop. It was then stopped, to free memory for run d2's finishing pass (runs/d2.rst), and was not completed or signed off; the slew fix, the retry and the A0 second pass were next run on run d2.
+(at 1000 ps, before routing; the A0 period is 41.6 ps longer). Its detailed route stopped after 44 minutes with DRT-1231, "Pin tx.west_data\[505\]$_DFF_P_/D does not have access point", on a net that the pass had not touched. The rounds now destroy the wires of every net on such a pin's cell and route again, up to four times (commit 99cd10a). The pass was run again with that change: the first attempt stopped at the same pin, the wires of its 5 nets were destroyed (FLW-1003), and the second attempt completed its first iteration (4,369 violations) with no further stop. It was then stopped, to free memory for run d2's finishing pass (runs/d2.rst), and was not completed or signed off. On run d2's first pass the same retry ended with 8,825 violations in its third attempt, and the retry is now off by default (commit 33e73f1, runs/d2.rst).

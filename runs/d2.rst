@@ -43,3 +43,62 @@ Flow stages
 The balance moved 53 gate clock pins (FLW-0954: estimated after -51.6 to 55.2 ps against the clock's median; run d1: 40 moves). The global-route stage's own repair inserted 2,587 hold buffers and then 14 (run d1: the same stage's figures are in runs/d1.rst), with 1,803,753 um of global routes (run d1: 1,835,066). Detailed route violations per iteration: 38,045 after the first, 4,742, 3,306, 201, 116, 105, 97, then 91 to 23 in the next five, 43 and 31 after the 17th and 18th, and 2, 1 and 0 in the last three. The three violations at the key-cache pins are gone, and no new one took their place.
 
 Routed, at the flow's 1000 ps with the flow's SPEF (the finishing pass's first lines): setup -26.5 ps at SS (total -118.2 ps; run d1: -54.1 ps, -637.5 ps), hold -6.0 ps at SS and -47.1 ps at FF (total -6,303.5 ps; run d1: -3.8 ps and -20.6 ps, -208.8 ps).
+
+The first A0 finishing pass (d2_eco/pass1): routed with 8,825 violations
+------------------------------------------------------------------------
+
+``make a0-eco FLOW_VARIANT=d2 NUM_CORES=12`` at commit 99cd10a (the first pass: clock moves and taps with a tap limit of 64, design rules with the slew fix on the routed parasitics, setup, hold with a cap of 4%, at 1000 ps on the flow's SPEF). A first start lost its detailed route to the round's memory guard ("detailed route not run, 15 GB available and 25 GB needed"), because the trial pass on d1_eco was routing beside it; the second start, alone on the machine, gave the same figures up to the route, and printed:
+
+::
+
+    [INFO FLW-0982] eco: clk_core: 3412 port registers, mean 383.7 ps at the slow corner, 314 beyond 45.0 ps
+    [INFO FLW-0982] eco: clk_fabric: 1155 port registers, mean 257.1 ps at the slow corner, 5 beyond 42.9 ps
+    [INFO FLW-0983] eco: moved 41 port register clock pins.
+    [INFO FLW-0991] eco: clk_core: 6 of 3412 port registers beyond 45.0 ps of the mean 383.2 ps after the taps, worst 45.1 ps (estimate)
+    [INFO FLW-0991] eco: clk_fabric: 0 of 1155 port registers beyond 42.9 ps of the mean 257.2 ps after the taps, worst 0.0 ps (estimate)
+    [INFO FLW-0992] eco: 68 clock buffers added.
+    [INFO FLW-0999] eco: slew start: 14 nets over 288 ps, 14 cells resized or added
+    [INFO RSZ-0032] Inserted 4850 hold buffers.
+    eco: 13136 cells placed, 26255 nets to reroute
+
+The 68 clock buffers are 4 for clock-pin slew, 29 taps for late clk_core port registers and 35 in series for early ones; the 41 moves went to nearby leaves. With the cap at 4%, the hold repair ended without RSZ-0060.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at 1000 ps, flow SPEF
+     - setup SS worst (ps)
+     - setup SS total
+     - hold SS worst
+     - hold FF worst
+     - hold FF total
+   * - run d2, routed
+     - -26.5
+     - -118.2
+     - -6.0
+     - -47.1
+     - -6,303.5
+   * - after the clock taps
+     - -26.5
+     - -49.2
+     - -60.7
+     - -51.0
+     - -7,832.3
+   * - after repair, before routing
+     - -24.6
+     - -45.6
+     - +20.0
+     - +2.8
+     - 0
+   * - routed and extracted (with the violations below)
+     - -17.1
+     - -23.2
+     - +6.9
+     - +0.2
+     - 0
+
+At the A0 period, 41.6 ps longer, the repaired setup figures are positive. The detailed route did not complete cleanly. Its first attempt stopped with DRT-1231 at channels[1].channel.entry[2].entry_register.slice[4].value[8]'s SE pin; the retry of commit 99cd10a destroyed the wires of that cell's 5 nets and routed again; the second attempt stopped at prefetch.g_bank[0].high.memory's wd_in[17] and a register's D pin, and the retry destroyed the wires of 526 nets on those cells; the third ran its 64 iterations and ended with 8,825 violations (24,046 after its first iteration, 8,844 from the 4th on): shorts on M2 (1,805), M3 (1,182), M4 (1,028), M5 and M6, and end-of-line keep-outs on M2 to M4, on 7,435 nets all over the block. The pass took 1 h 18 min and 32.9 GB. Its database is not fit for sign-off and was not signed off, and the second pass (make a0-finish) was not run on it.
+
+What the run says. The clock steps, given 64 taps, reach the aim in the pass's own estimate (6 registers just beyond 45 ps, from 314), and hold closes under the 4% cap; both await a routed database to be judged. The same-session retry of the detailed route is what failed: the router's second and third calls in one session did not give a clean route, where run d1_eco's single call did (3 violations, all at the macro abutment). Pass 1 also placed 13,136 cells against d1_eco's 11,281, with 4,850 hold buffers against 2,622, which is the likelier cause of the pins without access. The rounds now run the detailed route once by default (ECO_ROUTE_ATTEMPTS = 1) and print the router's violation count (commit 33e73f1); a retry from a fresh session on the written global-route database is not written.
+
+Not run on run d2: its A0 second pass, any A0 sign-off of a run d2 database, the own checks on a routed run d2 database, and the B0 round. ``signoff run signoff/lugger_ise.toml -D variant=d2 --only routing`` on run d2's flow database (before the finishing pass) was started; its result is given in the README where it finished in time.

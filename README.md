@@ -9,11 +9,13 @@ The design is **not signed off**, and release 1.0 has not been made: no `make si
 - A0, `signoff run signoff/lugger_ise.toml -D variant=d1_eco`: `SIGNOFF FAIL lugger_ise (not signed off): 22 passed; failed: drc, lvs, record; open: routing, slack, clocks, electrical`. drc and lvs pass on every item and failed only on their pending rows, now removed; record failed on the cell area, recorded again from the same database (runs/excerpts/d1_eco_signoff.txt, `runs/signoff.csv`).
 - B0, `signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1`: `SIGNOFF FAIL lugger_ise_b0 (not signed off): 24 passed; failed: routing, power, ir, clocks, electrical`. Slack, frozen, equivalence, RTL correspondence, the gate-level bench, drc and lvs pass. routing, clocks and electrical failed for want of B0 rows in `signoff/pending`, now added; power and ir failed because the B0 configuration ran the bench's workload at the A0 period, which it now passes the B0 period (`+period_ns=1.0`), and they were run again: `signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1 --only power,ir --record` passes both (214.9 mW; static drop 2.997% on VDD, 1.749% on VSS). (runs/excerpts/b0_round1_signoff.txt).
 
-What keeps each level from SIGNOFF PASS (the rows of `signoff/pending`): 3 M4 spacing violations where the key-cache macros abut the prefetch macros (a floorplan gap is the fix, and the outline and floorplan were not run again); clk_core port registers up to 69.5 ps from their mean at SS against 52.1 ps (48 of 3,465); at A0, setup -4.5 ps and hold -7.2 ps on two endpoints each, and 8 pins over the data slew limit (worst 0.3995 ns); at B0, 7 pins over the data slew limit (worst 0.3282 ns); B0 meets slack at 1000 ps at every corner and mode. Equivalence, RTL correspondence, the gate-level bench, drc, lvs, crossings, ir and the frozen-database checks pass.
+Since those runs the floorplan has changed: the read-side macros now stand 96 nm above the prefetch array (commit `37ac773`), and run d2, the frozen RTL through the whole flow at that commit (12 threads), routed with no violation, where runs a1, c6 and d1 each left the same three at the macro abutment (runs/d2.rst). The A0 finishing round on run d2 has not given a usable database: its first pass (commit `99cd10a`) brought clk_core's port registers within the aim in its own estimate (6 of 3,412 just beyond 45 ps, from 314) and closed hold before routing, but its detailed route, retried twice in the same session after DRT-1231 stops, ended with 8,825 violations; the second pass was not run, and no run d2 database has been signed off. The A0 and B0 figures below are therefore still those of d1_eco and b0/round1.
+
+What keeps each level from SIGNOFF PASS (the rows of `signoff/pending`): 3 M4 spacing violations where the key-cache macros abut the prefetch macros in d1_eco (fixed in the flow by the gap, and routed clean in run d2, whose finishing round is not done); clk_core port registers up to 69.5 ps from their mean at SS against 52.1 ps (48 of 3,465); at A0, setup -4.5 ps and hold -7.2 ps on two endpoints each, and 8 pins over the data slew limit (worst 0.3995 ns); at B0, 7 pins over the data slew limit (worst 0.3282 ns); B0 meets slack at 1000 ps at every corner and mode. Equivalence, RTL correspondence, the gate-level bench, drc, lvs, crossings, ir and the frozen-database checks pass.
 
 ## Targets and measured results
 
-Each figure names its run. Run d1 is the frozen RTL of `83af870` through the flow of `2c0aadd` (to placement) and `a10c193` (clock tree to GDS), every stage at 12 threads; run d1_eco is its second A0 finishing round at `6aee2a9` (12 threads), and b0/round1 the B0 timing round on it at `6aee2a9` (6 threads) (runs/d1.rst). Bench, coverage and mutant figures come from `make function` at `83af870` and agree with the sign-off runs. A0 sign-off figures are at 1041.6 ps, B0 at 1000 ps; flow figures at the flow's 1000 ps. Since `6aee2a9` the flow and the constraints are unchanged, and the rounds only share two procedures where the clock-tap step had copies (a trial of the clock steps on run d1 gave the same 55 buffers and taps); the floorplan check leaves fill and decap out of its utilization (and was run so on d1_eco), and the B0 configuration passes the bench the B0 period (its power and ir were run so).
+Each figure names its run. Run d1 is the frozen RTL of `83af870` through the flow of `2c0aadd` (to placement) and `a10c193` (clock tree to GDS), every stage at 12 threads; run d1_eco is its second A0 finishing round at `6aee2a9` (12 threads), and b0/round1 the B0 timing round on it at `6aee2a9` (6 threads) (runs/d1.rst). Bench, coverage and mutant figures come from `make function` at `83af870` and agree with the sign-off runs. A0 sign-off figures are at 1041.6 ps, B0 at 1000 ps; flow figures at the flow's 1000 ps. Since `6aee2a9` the rounds share two procedures where the clock-tap step had copies (a trial of the clock steps on run d1 gave the same 55 buffers and taps); the floorplan check leaves fill and decap out of its utilization (and was run so on d1_eco), and the B0 configuration passes the bench the B0 period (its power and ir were run so). Since `37ac773` the read-side macros stand 96 nm higher, so the flow at this commit gives run d2's floorplan, not run d1's; the rounds fix slew on routed parasitics (eco/slew_fix.tcl), the A0 round runs in two passes with a hold cap of 4% and up to 64 taps a clock a pass, and the detailed route of a round can be run again from a fresh session (`make eco-route-again`). None of these changes has yet given a signed-off database.
 
 | target | specification | A0 (run d1_eco) | B0 (b0/round1) |
 |---|---|---|---|
@@ -45,7 +47,8 @@ Each figure names its run. Run d1 is the frozen RTL of `83af870` through the flo
 Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870`; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing rounds (`make a0-eco`: port-register clock moves and taps, clock-pin slew buffers, design rules, setup and hold at 1000 ps, touched nets routed again); the B0 timing round (`make eco`) and its instance count; equivalence, RTL correspondence, the gate-level bench, drc, lvs, crossings and static IR drop on the routed A0 and B0 databases; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on the A0 database; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`).
 
 Open (each failing sign-off check is a row of `signoff/pending`):
-- Routing: 3 M4 spacing violations at rd_out[0] of three key-cache macros, 48 nm above the edge they share with the prefetch macros. The fix is a gap between the two macro rows in flow/macros.tcl, which means a new floorplan and a full run; not made.
+- Routing: 3 M4 spacing violations at rd_out[0] of three key-cache macros in d1_eco, 48 nm above the edge they share with the prefetch macros. The gap is now in flow/macros.tcl (96 nm), and run d2's flow route has no violation; the A0 database of record is still d1_eco.
+- The A0 finishing round on run d2 (runs/d2.rst): its first pass routed with 8,825 violations after two same-session retries of the detailed route, which are now off by default; the second pass, the sign-off of run d2's A0 database, its own checks and its B0 round were not run. The round's slew fix on routed parasitics was tried before routing on d1_eco (it found the 8 sign-off pins and resized or buffered 20 nets) but has no routed, signed-off result.
 - Clocks: clk_core port skew 69.5 ps at SS (aim 52.1). Three attempts: the tree redesign of run d1, the leaf moves of the first finishing round (70.6 ps), and the taps of the second (69.5 ps; 48, 73 and 112 registers over at SS, TT and FF, from 48, 127 and 153). The round aims from the flow's SPEF, whose mean lies 19 ps above sign-off's, and its tap limit went to fetch's groups; the unpacker's window registers that sign-off finds latest were inside the round's aim. clk_core insertion is 367.0 ps at SS (aim about 350); hold buffers are 10,661 after run d1's global-route stage (aim about 5,000: ports 3,531, scan 3,268, SRAM inputs 1,852, registers 2,008), and 2,622 more in the finishing round.
 - A0 slack and data slew: setup -4.5 ps (a port path into a register that a tap made earlier) and hold -7.2 ps, two endpoints each; 8 pins over the slew limit, on nets that the finishing round's hold buffers lengthened and that its design-rule repair, on routed parasitics, did not change. The B0 round, which starts from the extracted database, met slack.
 - The own clock-insertion check (30 ps window, stricter than sign-off's 5%): 1,040 misses at SS.
@@ -64,7 +67,7 @@ It runs the sign-off tool's lock, design, bench, coverage and mutant checks, the
 
 Other targets: `make model` runs the two Murphi models of the ordering protocol (about four minutes, outside CI). `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into `build/flow/`, and `make layout` builds whatever is missing up to GDS. `make mutant-proofs` and `make test-mutant-proofs` run the proofs of the mutant survivors (outside CI).
 
-`make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run d1 took about 3 hours at NUM_CORES=12: synthesis and placement 11 minutes, clock tree 23, the global-route stage with its repair 82, detailed route 51, finishing 8), the A0 finishing round on the routed database (`make a0-eco`, variant `c1_eco`; 49 minutes, 33 GB), the A0 sign-off with `--record` (about 65 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; 59 minutes at ECO_THREADS=6, 29 GB) with its instance count, the B0 sign-off with `--record` (66 minutes at 6 cores) and B0's SLVT share: about 7 hours in all. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit.
+`make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run d1 took about 3 hours at NUM_CORES=12: synthesis and placement 11 minutes, clock tree 23, the global-route stage with its repair 82, detailed route 51, finishing 8), the A0 finishing round on the routed database in two passes (`make a0-eco`, variant `c1_eco`; one pass took 49 minutes and 33 GB on run d1, and 78 minutes on run d2 with its retries; the two passes have not yet run end to end), the A0 sign-off with `--record` (about 65 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; 59 minutes at ECO_THREADS=6, 29 GB) with its instance count, the B0 sign-off with `--record` (66 minutes at 6 cores) and B0's SLVT share: about 7 hours in all. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit.
 
 `make views` writes the integration views of A0 (`build/views/a0`) and B0 (`build/views/b0`): GDS, abstract LEF, a Liberty view for each of the slow, typical and fast corners, each in a session of its own, netlist, SPEF and the SDC of each mode, without the SDC's port driver (17 min 46 s for both levels on d1_eco and b0/round1). `make integration-tables` gives the clock arrival and port slack tables of doc/integration.rst from a sign-off run. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics.
 
@@ -83,7 +86,7 @@ The project needs the machine's `signoff` command (the sign-off tool, which judg
 | `tb/`, `refmodel/`, `tests/` | testbench, Python reference model, generated cases and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow configuration and hook scripts (floorplan, macros, pins, power grid, scan, clock tree) |
-| `eco/` | the ECO round on a routed database: the A0 finishing round (with its clock moves and taps) and the B0 timing rounds |
+| `eco/` | the ECO round on a routed database: the A0 finishing round (with its clock moves and taps) and the B0 timing rounds, the slew fix on routed parasitics, and the detailed route of a round run again from a fresh session |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `scripts/` | the project's own checks: floorplan, SLVT share, clock insertion, gate-level scan shift and reset, power source points, ECO instance count; clock arrival bins, hold-buffer classes, IR map and integration tables |
 | `runs/` | table of runs and a record of each run that decided something |
