@@ -101,4 +101,11 @@ At the A0 period, 41.6 ps longer, the repaired setup figures are positive. The d
 
 What the run says. The clock steps, given 64 taps, reach the aim in the pass's own estimate (6 registers just beyond 45 ps, from 314), and hold closes under the 4% cap; both await a routed database to be judged. The same-session retry of the detailed route is what failed: the router's second and third calls in one session did not give a clean route, where run d1_eco's single call did (3 violations, all at the macro abutment). Pass 1 also placed 13,136 cells against d1_eco's 11,281, with 4,850 hold buffers against 2,622, which is the likelier cause of the pins without access. The rounds now run the detailed route once by default (ECO_ROUTE_ATTEMPTS = 1) and print the router's violation count (commit 33e73f1); a retry from a fresh session on the written global-route database is not written.
 
-Not run on run d2: its A0 second pass, any A0 sign-off of a run d2 database, the own checks on a routed run d2 database, and the B0 round. ``signoff run signoff/lugger_ise.toml -D variant=d2 --only routing`` on run d2's flow database (before the finishing pass) was started; its result is given in the README where it finished in time.
+Not run on run d2: its A0 second pass, any A0 sign-off of a run d2 database, the own checks on a routed run d2 database, and the B0 round. ``signoff run signoff/lugger_ise.toml -D variant=d2 --only routing -j 2`` on run d2's flow database (before the finishing pass; 17 min 49 s; runs/excerpts/d2_routing_signoff.txt) passed every routing item and failed only on the pending row lugger_ise:routing, which matches nothing there:
+
+::
+
+    FAIL  routing      6 of 7 items passed, 1069 s
+            fail pending/*: nothing fails under the pending row lugger_ise:routing: remove the row
+
+The row stays, because the A0 database of record is still d1_eco, where the three violations stand; it goes with the first signed-off A0 database of the new floorplan.
