@@ -381,6 +381,8 @@ eco:
 # route stopped at (eco/route_again.tcl)
 .PHONY: eco-route-again
 eco-route-again:
+	if [ -f $(ECO_DIR)/route_again.log ]; then n=1; while [ -f $(ECO_DIR)/route_again_$$n.log ]; do n=$$((n + 1)); done; \
+	  mv $(ECO_DIR)/route_again.log $(ECO_DIR)/route_again_$$n.log; fi
 	ECO_OUT=$(ECO_DIR) ECO_THREADS=$(NUM_CORES) /usr/bin/time -v openroad -exit -no_splash eco/route_again.tcl \
 	  > $(ECO_DIR)/route_again.log 2>&1 || { grep -E "^eco|FLW-10" $(ECO_DIR)/route_again.log; exit 1; }
 	grep -E "^eco|FLW-10" $(ECO_DIR)/route_again.log

@@ -2,8 +2,9 @@
 # database that the round wrote (ECO_OUT/5_1_grt.odb, whose nets keep their
 # guides). The router can stop with DRT-1231 at a pin without an access
 # point, on a net that the round did not touch; the wires of the nets on the
-# pins that the round's route logs (ECO_OUT/detailed_route_*.log) name so
-# are destroyed first, so that the router takes them up anew. A retry in the round's own session ended with 8,825
+# pins that the round's route logs (ECO_OUT/detailed_route_*.log, and the
+# logs of earlier runs of this script, route_again_*.log) name so are
+# destroyed first, so that the router takes them up anew. A retry in the round's own session ended with 8,825
 # violations in run d2's first A0 pass (runs/d2.rst). Writes the round's
 # database, netlist, DEF and SPEF as eco/round.tcl does.
 
@@ -16,7 +17,7 @@ read_db $round_out/5_1_grt.odb
 set block [ord::get_db_block]
 
 set pins {}
-foreach log [glob -nocomplain $round_out/detailed_route_*.log] {
+foreach log [glob -nocomplain $round_out/detailed_route_*.log $round_out/route_again_*.log] {
   set stream [open $log]
   foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
     if {$pin_name ni $pins} { lappend pins $pin_name }
@@ -36,10 +37,18 @@ foreach pin_name $pins {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 1005 "eco: pin $pin_name: no such pin, or no net on it"
   }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  # At a macro the stops walk along the pin edge (run d2's first A0 pass:
+  # wd_in[17] of prefetch.g_bank[0].high.memory, then wd_in[16]), so every
+  # net on the macro loses its wires; at a cell, the net on the pin.
+  set iterms [expr {[[$inst getMaster] isBlock] ? [$inst getITerms] : [list $iterm]}]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
 }
 puts "eco: wires of $destroyed nets destroyed before the route, on [join $pins {, }]"

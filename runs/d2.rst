@@ -109,3 +109,8 @@ Not run on run d2: its A0 second pass, any A0 sign-off of a run d2 database, the
             fail pending/*: nothing fails under the pending row lugger_ise:routing: remove the row
 
 The row stays, because the A0 database of record is still d1_eco, where the three violations stand; it goes with the first signed-off A0 database of the new floorplan.
+
+Routing the first pass again from a fresh session
+-------------------------------------------------
+
+``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/d2_eco/pass1 NUM_CORES=8`` (commit fea2161) read the pass's global-route database, whose nets keep their guides, destroyed the wires of the nets on the three pins that the pass's route had stopped at, and routed: 13,739 violations after the first iteration and 507 after the second, then DRT-1231 again, at wd_in[16] of the same prefetch macro (prefetch.g_bank[0].high.memory), the pin beside wd_in[17]. The stops walk along the macro's pin edge, where the SRAM inputs' hold buffers crowd (1,852 of run d1's hold buffers after its global-route stage were on SRAM inputs, and the pass added 4,850 more in all). The script now destroys the wires of every net on a macro whose pin has no access, and reads the pins named by its own earlier runs too (commit after fea2161), and was run again at 14 threads.
