@@ -15,7 +15,7 @@ What keeps each level from SIGNOFF PASS (the rows of `signoff/pending`): 3 M4 sp
 
 ## Targets and measured results
 
-Each figure names its run. Run d1 is the frozen RTL of `83af870` through the flow of `2c0aadd` (to placement) and `a10c193` (clock tree to GDS), every stage at 12 threads; run d1_eco is its second A0 finishing round at `6aee2a9` (12 threads), and b0/round1 the B0 timing round on it at `6aee2a9` (6 threads) (runs/d1.rst). Bench, coverage and mutant figures come from `make function` at `83af870` and agree with the sign-off runs. A0 sign-off figures are at 1041.6 ps, B0 at 1000 ps; flow figures at the flow's 1000 ps. Since `6aee2a9` the rounds share two procedures where the clock-tap step had copies (a trial of the clock steps on run d1 gave the same 55 buffers and taps); the floorplan check leaves fill and decap out of its utilization (and was run so on d1_eco), and the B0 configuration passes the bench the B0 period (its power and ir were run so). Since `37ac773` the read-side macros stand 96 nm higher, so the flow at this commit gives run d2's floorplan, not run d1's; the rounds fix slew on routed parasitics (eco/slew_fix.tcl), the A0 round runs in two passes with a hold cap of 4% and up to 64 taps a clock a pass, and the detailed route of a round can be run again from a fresh session (`make eco-route-again`). None of these changes has yet given a signed-off database.
+Each figure names its run. Run d1 is the frozen RTL of `83af870` through the flow of `2c0aadd` (to placement) and `a10c193` (clock tree to GDS), every stage at 12 threads; run d1_eco is its second A0 finishing round at `6aee2a9` (12 threads), and b0/round1 the B0 timing round on it at `6aee2a9` (6 threads) (runs/d1.rst). Bench, coverage and mutant figures come from `make function` at `83af870` and agree with the sign-off runs. A0 sign-off figures are at 1041.6 ps, B0 at 1000 ps; flow figures at the flow's 1000 ps. Since `6aee2a9` the rounds share two procedures where the clock-tap step had copies (a trial of the clock steps on run d1 gave the same 55 buffers and taps); the floorplan check leaves fill and decap out of its utilization (and was run so on d1_eco), and the B0 configuration passes the bench the B0 period (its power and ir were run so). Since `37ac773` the read-side macros stand 96 nm higher, so the flow at this commit gives run d2's floorplan, not run d1's (d1, d1_eco and b0/round1 rebuild from a checkout of `6aee2a9`); the rounds fix slew on routed parasitics (eco/slew_fix.tcl), the A0 round runs in two passes with a hold cap of 4% and up to 64 taps a clock a pass, and the detailed route of a round can be run again from a fresh session (`make eco-route-again`). None of these changes has yet given a signed-off database.
 
 | target | specification | A0 (run d1_eco) | B0 (b0/round1) |
 |---|---|---|---|
