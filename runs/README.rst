@@ -283,12 +283,12 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - d2.rst
    * - d2_eco/pass1
      - 99cd10a (first A0 finishing pass on run d2: 41 clock moves, 68 clock buffers, 4,850 hold buffers; 12 threads, 1 h 18 min, 32.9 GB)
-     - routed with 8,825 violations after two same-session retries of the detailed route; not signed off
+     - routed with 8,825 violations after two same-session retries of the detailed route; routed again from a fresh session (make eco-route-again, 3fb99b3, 14 threads): 0 violations, GDS
      - -24.6 after its repair, before routing; -17.1 routed
      - routed database, flow SPEF, 1000 ps
      - -45.6 before routing; -23.2 routed
      - +20.0 SS, +2.8 FF after the repair; +6.9 and +0.2 routed
      - 
-     - 8,825 (shorts and end-of-line keep-outs on M2 to M6)
+     - 8,825 in the pass's own route; 0 after the route from a fresh session
      - not measured
      - d2.rst

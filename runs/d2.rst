@@ -113,4 +113,11 @@ The row stays, because the A0 database of record is still d1_eco, where the thre
 Routing the first pass again from a fresh session
 -------------------------------------------------
 
-``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/d2_eco/pass1 NUM_CORES=8`` (commit fea2161) read the pass's global-route database, whose nets keep their guides, destroyed the wires of the nets on the three pins that the pass's route had stopped at, and routed: 13,739 violations after the first iteration and 507 after the second, then DRT-1231 again, at wd_in[16] of the same prefetch macro (prefetch.g_bank[0].high.memory), the pin beside wd_in[17]. The stops walk along the macro's pin edge, where the SRAM inputs' hold buffers crowd (1,852 of run d1's hold buffers after its global-route stage were on SRAM inputs, and the pass added 4,850 more in all). The script now destroys the wires of every net on a macro whose pin has no access, and reads the pins named by its own earlier runs too (commit after fea2161), and was run again at 14 threads.
+``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/d2_eco/pass1 NUM_CORES=8`` (commit fea2161) read the pass's global-route database, whose nets keep their guides, destroyed the wires of the nets on the three pins that the pass's route had stopped at, and routed: 13,739 violations after the first iteration and 507 after the second, then DRT-1231 again, at wd_in[16] of the same prefetch macro (prefetch.g_bank[0].high.memory), the pin beside wd_in[17]. The stops walk along the macro's pin edge, where the SRAM inputs' hold buffers crowd (1,852 of run d1's hold buffers after its global-route stage were on SRAM inputs, and the pass added 4,850 more in all). The script now destroys the wires of every net on a macro whose pin has no access, and reads the pins named by its own earlier runs too (commit 3fb99b3). Run again so (``make eco-route-again ... NUM_CORES=14``, 26 min 50 s, 26.6 GB), it freed 523 nets and routed with no violation:
+
+::
+
+    eco: wires of 523 nets destroyed before the route, on prefetch.g_bank\[0\].high.memory/wd_in[17], channels\[1\].channel.entry\[1\].entry_register.slice\[4\].value\[63\]$_DFF_P_/D, channels\[1\].channel.entry\[2\].entry_register.slice\[4\].value\[8\]$_DFF_P_/SE, prefetch.g_bank\[0\].high.memory/wd_in[16]
+    eco: 0 routing violations after the detailed route
+
+(violations per iteration: 15,191 after the first, then down to 7, 1, 1 and 0). The database, netlist, SPEF and GDS of d2_eco/pass1 are those of this route. The pass's own timing figures above (routed and extracted) come from the broken route and do not describe it; sign-off is the measure.

@@ -9,7 +9,7 @@ The design is **not signed off**, and release 1.0 has not been made: no `make si
 - A0, `signoff run signoff/lugger_ise.toml -D variant=d1_eco`: `SIGNOFF FAIL lugger_ise (not signed off): 22 passed; failed: drc, lvs, record; open: routing, slack, clocks, electrical`. drc and lvs pass on every item and failed only on their pending rows, now removed; record failed on the cell area, recorded again from the same database (runs/excerpts/d1_eco_signoff.txt, `runs/signoff.csv`).
 - B0, `signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1`: `SIGNOFF FAIL lugger_ise_b0 (not signed off): 24 passed; failed: routing, power, ir, clocks, electrical`. Slack, frozen, equivalence, RTL correspondence, the gate-level bench, drc and lvs pass. routing, clocks and electrical failed for want of B0 rows in `signoff/pending`, now added; power and ir failed because the B0 configuration ran the bench's workload at the A0 period, which it now passes the B0 period (`+period_ns=1.0`), and they were run again: `signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1 --only power,ir --record` passes both (214.9 mW; static drop 2.997% on VDD, 1.749% on VSS). (runs/excerpts/b0_round1_signoff.txt).
 
-Since those runs the floorplan has changed: the read-side macros now stand 96 nm above the prefetch array (commit `37ac773`), and run d2, the frozen RTL through the whole flow at that commit (12 threads), routed with no violation, where runs a1, c6 and d1 each left the same three at the macro abutment; sign-off's routing check passes every item on run d2's flow database (`--only routing`, runs/excerpts/d2_routing_signoff.txt; runs/d2.rst). The A0 finishing round on run d2 has not given a usable database: its first pass (commit `99cd10a`) brought clk_core's port registers within the aim in its own estimate (6 of 3,412 just beyond 45 ps, from 314) and closed hold before routing, but its detailed route, retried twice in the same session after DRT-1231 stops, ended with 8,825 violations; the second pass was not run, and no run d2 database has been signed off. The A0 and B0 figures below are therefore still those of d1_eco and b0/round1.
+Since those runs the floorplan has changed: the read-side macros now stand 96 nm above the prefetch array (commit `37ac773`), and run d2, the frozen RTL through the whole flow at that commit (12 threads), routed with no violation, where runs a1, c6 and d1 each left the same three at the macro abutment; sign-off's routing check passes every item on run d2's flow database (`--only routing`, runs/excerpts/d2_routing_signoff.txt; runs/d2.rst). The A0 finishing round on run d2 has not given a usable database: its first pass (commit `99cd10a`) brought clk_core's port registers within the aim in its own estimate (6 of 3,412 just beyond 45 ps, from 314) and closed hold before routing, but its detailed route, retried twice in the same session after DRT-1231 stops, ended with 8,825 violations. Routed again from a fresh session on its global-route database (`make eco-route-again`, commit `3fb99b3`), it has no violation; its sign-off was started at that commit and had not ended when this was written. The second pass was not run. The A0 and B0 figures below are therefore still those of d1_eco and b0/round1.
 
 What keeps each level from SIGNOFF PASS (the rows of `signoff/pending`): 3 M4 spacing violations where the key-cache macros abut the prefetch macros in d1_eco (fixed in the flow by the gap, and routed clean in run d2, whose finishing round is not done); clk_core port registers up to 69.5 ps from their mean at SS against 52.1 ps (48 of 3,465); at A0, setup -4.5 ps and hold -7.2 ps on two endpoints each, and 8 pins over the data slew limit (worst 0.3995 ns); at B0, 7 pins over the data slew limit (worst 0.3282 ns); B0 meets slack at 1000 ps at every corner and mode. Equivalence, RTL correspondence, the gate-level bench, drc, lvs, crossings, ir and the frozen-database checks pass.
 
@@ -48,7 +48,7 @@ Closed: the specification, interface specification, integration notes and design
 
 Open (each failing sign-off check is a row of `signoff/pending`):
 - Routing: 3 M4 spacing violations at rd_out[0] of three key-cache macros in d1_eco, 48 nm above the edge they share with the prefetch macros. The gap is now in flow/macros.tcl (96 nm), and run d2's flow route has no violation; the A0 database of record is still d1_eco.
-- The A0 finishing round on run d2 (runs/d2.rst): its first pass routed with 8,825 violations after two same-session retries of the detailed route, which are now off by default; the second pass, the sign-off of run d2's A0 database, its own checks and its B0 round were not run. The round's slew fix on routed parasitics was tried before routing on d1_eco (it found the 8 sign-off pins and resized or buffered 20 nets) but has no routed, signed-off result.
+- The A0 finishing round on run d2 (runs/d2.rst): its first pass routed with 8,825 violations after two same-session retries of the detailed route, which are now off by default, and with none when routed again from a fresh session (`make eco-route-again`), which `make a0-eco` does not yet call by itself; the second pass, the own checks and the B0 round on run d2 were not run. The round's slew fix on routed parasitics was tried before routing on d1_eco (it found the 8 sign-off pins and resized or buffered 20 nets) but has no routed, signed-off result.
 - Clocks: clk_core port skew 69.5 ps at SS (aim 52.1). Three attempts: the tree redesign of run d1, the leaf moves of the first finishing round (70.6 ps), and the taps of the second (69.5 ps; 48, 73 and 112 registers over at SS, TT and FF, from 48, 127 and 153). The round aims from the flow's SPEF, whose mean lies 19 ps above sign-off's, and its tap limit went to fetch's groups; the unpacker's window registers that sign-off finds latest were inside the round's aim. clk_core insertion is 367.0 ps at SS (aim about 350); hold buffers are 10,661 after run d1's global-route stage (aim about 5,000: ports 3,531, scan 3,268, SRAM inputs 1,852, registers 2,008), and 2,622 more in the finishing round.
 - A0 slack and data slew: setup -4.5 ps (a port path into a register that a tap made earlier) and hold -7.2 ps, two endpoints each; 8 pins over the slew limit, on nets that the finishing round's hold buffers lengthened and that its design-rule repair, on routed parasitics, did not change. The B0 round, which starts from the extracted database, met slack.
 - The own clock-insertion check (30 ps window, stricter than sign-off's 5%): 1,040 misses at SS.
