@@ -121,3 +121,14 @@ Routing the first pass again from a fresh session
     eco: 0 routing violations after the detailed route
 
 (violations per iteration: 15,191 after the first, then down to 7, 1, 1 and 0). The database, netlist, SPEF and GDS of d2_eco/pass1 are those of this route. The pass's own timing figures above (routed and extracted) come from the broken route and do not describe it; sign-off is the measure.
+
+Own checks on d2_eco/pass1
+--------------------------
+
+On the database routed from the fresh session (commit c391b01):
+
+- floorplan (make check-floorplan FLOW_VARIANT=d2 FLOORPLAN_ODB=...): 0 failures, 54.6% placed (fill and decap left out), 64 chains;
+- SLVT share (scripts/slvt_share.py): 3.6% of 135,269 cells (L 44,884, R 85,490, SL 4,895), limit 32%;
+- scan shift (make scan-shift): PASS, 64 chains, 24,690 scan flops, 459 shift cycles;
+- four-state reset (make reset-x): PASS, 19 control outputs;
+- clock insertion (make clock-insertion FLOW_VARIANT=d2_eco/pass1, 30 ps window, flow SPEF, no derating): 1,206 misses at SS and 1,118 at FF (d1_eco: 1,040 and 733). clk_core's port registers span 315.4 to 426.1 ps around their mean of 358.3 ps at SS, so the latest stands 67.8 ps after it, where the pass's own estimate before routing had left the worst at 45.1 ps: the new tap nets and the rerouted tree nets came out slower once routed, as on d1_eco. That is what the second pass, on the first pass's extracted parasitics, is for; it was not run.
