@@ -132,3 +132,35 @@ On the database routed from the fresh session (commit c391b01):
 - scan shift (make scan-shift): PASS, 64 chains, 24,690 scan flops, 459 shift cycles;
 - four-state reset (make reset-x): PASS, 19 control outputs;
 - clock insertion (make clock-insertion FLOW_VARIANT=d2_eco/pass1, 30 ps window, flow SPEF, no derating): 1,206 misses at SS and 1,118 at FF (d1_eco: 1,040 and 733). clk_core's port registers span 315.4 to 426.1 ps around their mean of 358.3 ps at SS, so the latest stands 67.8 ps after it, where the pass's own estimate before routing had left the worst at 45.1 ps: the new tap nets and the rerouted tree nets came out slower once routed, as on d1_eco. That is what the second pass, on the first pass's extracted parasitics, is for; it was not run.
+
+Sign-off of d2_eco/pass1
+------------------------
+
+``signoff run signoff/lugger_ise.toml -D variant=d2_eco/pass1 -j 14 --out build/signoff/lugger_ise_d2_pass1 --record`` (commit c391b01; verdict lines in runs/excerpts/d2_pass1_signoff.txt). Against d1_eco, the A0 database of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - d1_eco
+     - d2_eco/pass1
+   * - routing
+     - 3 M4 spacing violations at the macro abutment
+     - every item passes; fails only on the pending row, which matches nothing
+   * - electrical
+     - 8 slew pins, worst 0.3995 ns
+     - every item passes; fails only on the pending row
+   * - setup, SS, 1041.6 ps
+     - -4.5 ps, 2 endpoints (hdr_valid into header.invalidate_remaining[5])
+     - -12.3 ps, 2 endpoints (wr0_awready into the clock gate of channels[0]'s aw_skid_register slice 0, through a 106 ps hold buffer); +124.3 ps at TT, +188.8 ps at FF
+   * - hold
+     - SS +8.5 ps, FF -7.2 ps
+     - SS +6.9 ps, TT +3.3 ps, FF +0.6 ps, met in func and shift
+   * - static drop
+     - 2.89% VDD, 1.71% VSS
+     - 3.105% VDD (21.7 mV at the SRAM clock buffer of channels[2]'s track memory), over the 3% limit
+   * - drc, lvs, equiv, rtl, gatesim, crossings, power
+     - pass
+     - pass
+
+The setup miss is the case that doc/design_review.rst records for wr3_wready: an input port into a clock gate's enable, whose clock pin stands before the register mean that the port budget counts from, here with a hold buffer on the port's net; the pass's setup repair at 1000 ps resizes and swaps thresholds only, and the second pass, which would repair it again on extracted parasitics, was not run. The static drop rose with the 4,850 hold buffers and 68 clock buffers of the pass (135,269 cells against d1_eco's 134,774), at the same point as d1_eco's worst (the B0 round's 2.997% also stood there).
