@@ -136,7 +136,7 @@ On the database routed from the fresh session (commit c391b01):
 Sign-off of d2_eco/pass1
 ------------------------
 
-``signoff run signoff/lugger_ise.toml -D variant=d2_eco/pass1 -j 14 --out build/signoff/lugger_ise_d2_pass1 --record`` (commit c391b01; verdict lines in runs/excerpts/d2_pass1_signoff.txt). Against d1_eco, the A0 database of record:
+``signoff run signoff/lugger_ise.toml -D variant=d2_eco/pass1 -j 14 --out build/signoff/lugger_ise_d2_pass1 --record`` (commit c391b01; the lines it had printed 73 minutes in are in runs/excerpts/d2_pass1_signoff.txt). Its clocks, exceptions, constrained, sdc and record checks had not reported when this record was written, so the run has no verdict here, and its recorded figures are not in runs/signoff.csv, which stays d1_eco's. Against d1_eco, the A0 database of record:
 
 .. list-table::
    :header-rows: 1
