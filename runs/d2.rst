@@ -99,9 +99,9 @@ The 68 clock buffers are 4 for clock-pin slew, 29 taps for late clk_core port re
 
 At the A0 period, 41.6 ps longer, the repaired setup figures are positive. The detailed route did not complete cleanly. Its first attempt stopped with DRT-1231 at channels[1].channel.entry[2].entry_register.slice[4].value[8]'s SE pin; the retry of commit 99cd10a destroyed the wires of that cell's 5 nets and routed again; the second attempt stopped at prefetch.g_bank[0].high.memory's wd_in[17] and a register's D pin, and the retry destroyed the wires of 526 nets on those cells; the third ran its 64 iterations and ended with 8,825 violations (24,046 after its first iteration, 8,844 from the 4th on): shorts on M2 (1,805), M3 (1,182), M4 (1,028), M5 and M6, and end-of-line keep-outs on M2 to M4, on 7,435 nets all over the block. The pass took 1 h 18 min and 32.9 GB. Its database is not fit for sign-off and was not signed off, and the second pass (make a0-finish) was not run on it.
 
-What the run says. The clock steps, given 64 taps, reach the aim in the pass's own estimate (6 registers just beyond 45 ps, from 314), and hold closes under the 4% cap; both await a routed database to be judged. The same-session retry of the detailed route is what failed: the router's second and third calls in one session did not give a clean route, where run d1_eco's single call did (3 violations, all at the macro abutment). Pass 1 also placed 13,136 cells against d1_eco's 11,281, with 4,850 hold buffers against 2,622, which is the likelier cause of the pins without access. The rounds now run the detailed route once by default (ECO_ROUTE_ATTEMPTS = 1) and print the router's violation count (commit 33e73f1); a retry from a fresh session on the written global-route database is not written.
+What the run says. The clock steps, given 64 taps, reach the aim in the pass's own estimate (6 registers just beyond 45 ps, from 314), and hold closes under the 4% cap; both await a routed database to be judged. The same-session retry of the detailed route is what failed: the router's second and third calls in one session did not give a clean route, where run d1_eco's single call did (3 violations, all at the macro abutment). Pass 1 also placed 13,136 cells against d1_eco's 11,281, with 4,850 hold buffers against 2,622, which is the likelier cause of the pins without access. The rounds now run the detailed route once by default (ECO_ROUTE_ATTEMPTS = 1) and print the router's violation count (commit 33e73f1); the route from a fresh session on the written global-route database followed (below).
 
-Not run on run d2: its A0 second pass, any A0 sign-off of a run d2 database, the own checks on a routed run d2 database, and the B0 round. ``signoff run signoff/lugger_ise.toml -D variant=d2 --only routing -j 2`` on run d2's flow database (before the finishing pass; 17 min 49 s; runs/excerpts/d2_routing_signoff.txt) passed every routing item and failed only on the pending row lugger_ise:routing, which matches nothing there:
+Not run on run d2: its A0 second pass and the B0 round. The sign-off and the own checks of the first pass, routed again, follow below. ``signoff run signoff/lugger_ise.toml -D variant=d2 --only routing -j 2`` on run d2's flow database (before the finishing pass; 17 min 49 s; runs/excerpts/d2_routing_signoff.txt) passed every routing item and failed only on the pending row lugger_ise:routing, which matches nothing there:
 
 ::
 
