@@ -136,7 +136,13 @@ On the database routed from the fresh session (commit c391b01):
 Sign-off of d2_eco/pass1
 ------------------------
 
-``signoff run signoff/lugger_ise.toml -D variant=d2_eco/pass1 -j 14 --out build/signoff/lugger_ise_d2_pass1 --record`` (commit c391b01; the lines it had printed 73 minutes in are in runs/excerpts/d2_pass1_signoff.txt). Its clocks, exceptions, constrained, sdc and record checks had not reported when this record was written, so the run has no verdict here, and its recorded figures are not in runs/signoff.csv, which stays d1_eco's. Against d1_eco, the A0 database of record:
+``signoff run signoff/lugger_ise.toml -D variant=d2_eco/pass1 -j 14 --out build/signoff/lugger_ise_d2_pass1 --record`` (commit c391b01, 1 h 25 min; runs/excerpts/d2_pass1_signoff.txt) gave
+
+::
+
+    SIGNOFF FAIL lugger_ise (not signed off): 23 passed; failed: routing, ir, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+routing and electrical fail only on their pending rows, which match nothing on this database. Its recorded figures are not in runs/signoff.csv, which stays d1_eco's, the A0 database of record (the second pass was not run). Against d1_eco:
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +165,13 @@ Sign-off of d2_eco/pass1
    * - static drop
      - 2.89% VDD, 1.71% VSS
      - 3.105% VDD (21.7 mV at the SRAM clock buffer of channels[2]'s track memory), over the 3% limit
-   * - drc, lvs, equiv, rtl, gatesim, crossings, power
+   * - clk_core port skew (at most 52.1 ps)
+     - 69.5 ps at SS (48 of 3,465 over), 65.6 at TT (73), 62.5 at FF (112)
+     - 62.0 ps at SS (49 of 3,458 over), 57.0 at TT (5), 53.0 at FF (2); unpacker.window[1].block_register.slice[4].value[30] the latest at every corner; clock-pin slew and clk_fabric met
+   * - power at TT, bench workload
+     - 208.3 mW
+     - 209.7 mW
+   * - drc, lvs, equiv, rtl, gatesim, crossings, exceptions, constrained, sdc
      - pass
      - pass
 

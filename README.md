@@ -9,7 +9,7 @@ The design is **not signed off**, and release 1.0 has not been made: no `make si
 - A0, `signoff run signoff/lugger_ise.toml -D variant=d1_eco`: `SIGNOFF FAIL lugger_ise (not signed off): 22 passed; failed: drc, lvs, record; open: routing, slack, clocks, electrical`. drc and lvs pass on every item and failed only on their pending rows, now removed; record failed on the cell area, recorded again from the same database (runs/excerpts/d1_eco_signoff.txt, `runs/signoff.csv`).
 - B0, `signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1`: `SIGNOFF FAIL lugger_ise_b0 (not signed off): 24 passed; failed: routing, power, ir, clocks, electrical`. Slack, frozen, equivalence, RTL correspondence, the gate-level bench, drc and lvs pass. routing, clocks and electrical failed for want of B0 rows in `signoff/pending`, now added; power and ir failed because the B0 configuration ran the bench's workload at the A0 period, which it now passes the B0 period (`+period_ns=1.0`), and they were run again: `signoff run signoff/lugger_ise_b0.toml -D a0=d1_eco -D round=round1 --only power,ir --record` passes both (214.9 mW; static drop 2.997% on VDD, 1.749% on VSS). (runs/excerpts/b0_round1_signoff.txt).
 
-Since those runs the floorplan has changed: the read-side macros now stand 96 nm above the prefetch array (commit `37ac773`), and run d2, the frozen RTL through the whole flow at that commit (12 threads), routed with no violation, where runs a1, c6 and d1 each left the same three at the macro abutment; sign-off's routing check passes every item on run d2's flow database (`--only routing`, runs/excerpts/d2_routing_signoff.txt; runs/d2.rst). The A0 finishing round on run d2 has not given a usable database: its first pass (commit `99cd10a`) brought clk_core's port registers within the aim in its own estimate (6 of 3,412 just beyond 45 ps, from 314) and closed hold before routing, but its detailed route, retried twice in the same session after DRT-1231 stops, ended with 8,825 violations. Routed again from a fresh session on its global-route database (`make eco-route-again`, commit `3fb99b3`), it has no violation. Its sign-off (`signoff run signoff/lugger_ise.toml -D variant=d2_eco/pass1`, runs/d2.rst) passes routing and electrical on every item (the three abutment violations and d1_eco's 8 slew pins are gone), and drc, lvs, equivalence, RTL correspondence, the gate-level bench, crossings and power; hold is met at every corner (+0.6 ps at FF); setup misses by 12.3 ps at SS on 2 endpoints (wr0_awready into a clock gate's enable), and the static drop on VDD is 3.105% against 3%; its clocks check and three others had not reported when this was written, and the run has no verdict here. The second pass, which would repair both on extracted parasitics, was not run. The own checks on it pass, except clock insertion (1,206 misses at SS). The A0 and B0 figures below are therefore still those of d1_eco and b0/round1.
+Since those runs the floorplan has changed: the read-side macros now stand 96 nm above the prefetch array (commit `37ac773`), and run d2, the frozen RTL through the whole flow at that commit (12 threads), routed with no violation, where runs a1, c6 and d1 each left the same three at the macro abutment; sign-off's routing check passes every item on run d2's flow database (`--only routing`, runs/excerpts/d2_routing_signoff.txt; runs/d2.rst). The A0 finishing round on run d2 has not given a usable database: its first pass (commit `99cd10a`) brought clk_core's port registers within the aim in its own estimate (6 of 3,412 just beyond 45 ps, from 314) and closed hold before routing, but its detailed route, retried twice in the same session after DRT-1231 stops, ended with 8,825 violations. Routed again from a fresh session on its global-route database (`make eco-route-again`, commit `3fb99b3`), it has no violation. Its sign-off (`signoff run signoff/lugger_ise.toml -D variant=d2_eco/pass1`, runs/d2.rst) passes routing and electrical on every item (the three abutment violations and d1_eco's 8 slew pins are gone), and drc, lvs, equivalence, RTL correspondence, the gate-level bench, crossings and power; hold is met at every corner (+0.6 ps at FF); setup misses by 12.3 ps at SS on 2 endpoints (wr0_awready into a clock gate's enable), the static drop on VDD is 3.105% against 3%; and clk_core's port skew is 62.0 ps at SS, 57.0 at TT and 53.0 at FF against 52.1 (49, 5 and 2 registers over; d1_eco: 69.5, 65.6, 62.5 with 48, 73 and 112): `SIGNOFF FAIL lugger_ise (not signed off): 23 passed; failed: routing, ir, electrical; open: slack, clocks`, routing and electrical failing only on pending rows that match nothing there (runs/excerpts/d2_pass1_signoff.txt). The second pass, which would repair both on extracted parasitics, was not run. The own checks on it pass, except clock insertion (1,206 misses at SS). The A0 and B0 figures below are therefore still those of d1_eco and b0/round1.
 
 What keeps each level from SIGNOFF PASS (the rows of `signoff/pending`): 3 M4 spacing violations where the key-cache macros abut the prefetch macros in d1_eco (fixed in the flow by the gap, and routed clean in run d2, whose finishing round is not done); clk_core port registers up to 69.5 ps from their mean at SS against 52.1 ps (48 of 3,465); at A0, setup -4.5 ps and hold -7.2 ps on two endpoints each, and 8 pins over the data slew limit (worst 0.3995 ns); at B0, 7 pins over the data slew limit (worst 0.3282 ns); B0 meets slack at 1000 ps at every corner and mode. Equivalence, RTL correspondence, the gate-level bench, drc, lvs, crossings, ir and the frozen-database checks pass.
 
