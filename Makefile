@@ -169,6 +169,8 @@ own-checks: $(OWN_CHECKS)
 # clock steps there (ECO_TRIAL, tap limit 64) took them to 48 with 49 taps,
 # the worst at 51.6 ps. Its database is the A0 that sign-off judges and that
 # the B0 rounds start from. A0_FINISH_CLOCK = 0 leaves the clock steps out.
+# Both passes move the SRAM clock buffers onto the grid's VDD straps
+# (eco/supply_place.tcl); the second finds them there.
 A0_VARIANT = $(FLOW_VARIANT)_eco
 A0_RESULTS = build/flow/results/asap7/lugger_ise/$(A0_VARIANT)
 A0_PASS1 = $(A0_RESULTS)/pass1
@@ -179,10 +181,11 @@ A0_FINISH_CLOCK ?= 1
 a0-eco:
 	rm -rf $(A0_RESULTS) && mkdir -p $(A0_PASS1)
 	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(A0_PASS1) \
-	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_TAPS=1 ECO_TAP_LIMIT=64 \
+	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_TAPS=1 ECO_TAP_LIMIT=64 ECO_SUPPLY_PLACE=1 \
 	  ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=15 ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log; exit 1; }
+	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log; \
+	  $(call route_again_on_access,$(A0_PASS1),$(NUM_CORES)); }
 	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log
 	$(MAKE) --no-print-directory a0-finish
 
@@ -192,9 +195,10 @@ a0-finish:
 	ECO_ODB=$(A0_FINISH_FROM)/6_final.odb ECO_SPEF=$(A0_FINISH_FROM)/6_final.spef ECO_OUT=$(A0_RESULTS) \
 	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=10 \
 	  ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) ECO_CLOCK_PORTS=$(A0_FINISH_CLOCK) ECO_CLOCK_TAPS=$(A0_FINISH_CLOCK) \
-	  ECO_TAP_LIMIT=64 \
+	  ECO_TAP_LIMIT=64 ECO_SUPPLY_PLACE=1 \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_RESULTS)/round.log; exit 1; }
+	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_RESULTS)/round.log; \
+	  $(call route_again_on_access,$(A0_RESULTS),$(NUM_CORES)); }
 	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_RESULTS)/round.log
 	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_RESULTS)
 
@@ -366,28 +370,35 @@ eco:
 	  out=$(ECO_RESULTS)/round$$round; mkdir -p $$out; \
 	  ECO_ODB=$$odb ECO_SPEF=$$spef ECO_OUT=$$out ECO_THREADS=$(ECO_THREADS) ECO_PERIOD=$(ECO_PERIOD) \
 	    ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	    > $$out/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(099|10)" $$out/round.log; exit 1; }; \
+	    > $$out/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(099|10)" $$out/round.log; \
+	    $(call route_again_on_access,$$out,$(ECO_THREADS)); }; \
 	  grep -E "^(eco|timing)|FLW-(099|10)" $$out/round.log; \
 	  $(MAKE) --no-print-directory eco-gds ECO_DIR=$$out || exit 1; \
 	  $(MAKE) --no-print-directory eco-touched ECO_ROUND_ODB=$$out/6_final.odb || exit 1; \
 	  odb=$$out/6_final.odb; spef=$$out/6_final.spef; \
 	done
 
-# The round's GDS is merged by KLayout from its DEF, as in the flow's final
-# stage. The technology file's LEF paths count from the DEF's real folder, so
-# it is written beside the DEF. A linked DEF loses its vias, with warnings only.
 # the detailed route of a round (ECO_DIR) again in a fresh session, from its
 # global-route database, after destroying the wires at the pins that its
-# route stopped at (eco/route_again.tcl)
-.PHONY: eco-route-again
-eco-route-again:
+# route stopped at (eco/route_again.tcl). A round whose detailed route
+# stopped at a pin without an access point (DRT-1231) is routed again so, in
+# the recipes of a0-eco, a0-finish and eco; any other stop fails the recipe.
+route_again_on_access = grep -q "does not have access point" $(1)/detailed_route_1.log 2>/dev/null \
+  && $(MAKE) --no-print-directory eco-route-again-db ECO_DIR=$(1) NUM_CORES=$(2) || exit 1
+.PHONY: eco-route-again eco-route-again-db
+eco-route-again: eco-route-again-db
+	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(ECO_DIR)
+
+eco-route-again-db:
 	if [ -f $(ECO_DIR)/route_again.log ]; then n=1; while [ -f $(ECO_DIR)/route_again_$$n.log ]; do n=$$((n + 1)); done; \
 	  mv $(ECO_DIR)/route_again.log $(ECO_DIR)/route_again_$$n.log; fi
 	ECO_OUT=$(ECO_DIR) ECO_THREADS=$(NUM_CORES) /usr/bin/time -v openroad -exit -no_splash eco/route_again.tcl \
 	  > $(ECO_DIR)/route_again.log 2>&1 || { grep -E "^eco|FLW-10" $(ECO_DIR)/route_again.log; exit 1; }
 	grep -E "^eco|FLW-10" $(ECO_DIR)/route_again.log
-	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(ECO_DIR)
 
+# The round's GDS is merged by KLayout from its DEF, as in the flow's final
+# stage. The technology file's LEF paths count from the DEF's real folder, so
+# it is written beside the DEF. A linked DEF loses its vias, with warnings only.
 eco-gds:
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_DIR)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_DIR) --map-files

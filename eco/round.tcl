@@ -87,6 +87,10 @@ if {[eco_step ECO_CLOCK_PORTS]} {
     report_corners clock_taps
   }
 }
+set ::supply_displaced [dict create]
+if {[eco_step ECO_SUPPLY_PLACE]} {
+  source [file join [file dirname [info script]] supply_place.tcl]
+}
 # a trial of the clock steps alone, without repair or routing
 if {[eco_step ECO_TRIAL]} {
   exit 0
@@ -242,6 +246,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $start_master $name]} {
     lappend moving $inst
   } elseif {[footprint [dict get $start_master $name]] ne [footprint [[$inst getMaster] getName]]} {
+    lappend moving $inst
+  } elseif {[dict exists $::supply_displaced $name]} {
     lappend moving $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
