@@ -5,7 +5,8 @@
 # pins that the round's route logs (ECO_OUT/detailed_route_*.log, and the
 # logs of earlier runs of this script, route_again_*.log) name so are
 # destroyed first, so that the router takes them up anew. A retry in the round's own session ended with 8,825
-# violations in run d2's first A0 pass (runs/d2.rst). Writes the round's
+# violations in run d2's first A0 pass (runs/d2.rst). A round that stopped
+# for want of memory before its route is routed with nothing destroyed. Writes the round's
 # database, netlist, DEF and SPEF as eco/round.tcl does.
 
 set round_out $::env(ECO_OUT)
@@ -24,8 +25,16 @@ foreach log [glob -nocomplain $round_out/detailed_route_*.log $round_out/route_a
   }
   close $stream
 }
-if {![llength $pins]} {
-  utl::error FLW 1006 "eco: no pin without access in the route logs of $round_out"
+# A round that stopped before its detailed route, for want of memory
+# (ECO_ROUTE_GB), is routed here with no wire destroyed.
+set memory_stop 0
+if {[file exists $round_out/round.log]} {
+  set stream [open $round_out/round.log]
+  set memory_stop [regexp {eco: detailed route not run} [read $stream]]
+  close $stream
+}
+if {![llength $pins] && !$memory_stop} {
+  utl::error FLW 1006 "eco: no pin without access in the route logs of $round_out, and the round did not stop for memory"
 }
 set destroyed 0
 foreach pin_name $pins {
