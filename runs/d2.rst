@@ -175,4 +175,35 @@ routing and electrical fail only on their pending rows, which match nothing on t
      - pass
      - pass
 
-The setup miss is the case that doc/design_review.rst records for wr3_wready: an input port into a clock gate's enable, whose clock pin stands before the register mean that the port budget counts from, here with a hold buffer on the port's net; the pass's setup repair at 1000 ps resizes and swaps thresholds only, and the second pass, which would repair it again on extracted parasitics, was not run. The static drop rose with the 4,850 hold buffers and 68 clock buffers of the pass (135,269 cells against d1_eco's 134,774), at the same point as d1_eco's worst (the B0 round's 2.997% also stood there).
+The setup miss is the case that doc/design_review.rst records for wr3_wready: an input port into a clock gate's enable, whose clock pin stands before the register mean that the port budget counts from, here with a hold buffer on the port's net; the pass's setup repair at 1000 ps resizes and swaps thresholds only, and the second pass, which would repair it again on extracted parasitics, was not run. The static drop stands at the same point as d1_eco's worst (the B0 round's 2.997% also stood there); its cause is read below (The static drop at the SRAM clock buffers).
+
+The static drop at the SRAM clock buffers
+-----------------------------------------
+
+Sign-off's VDD solution of d2_eco/pass1 (build/signoff/lugger_ise_d2_pass1/ir, VDD.voltage.csv with the instance powers of VDD.tcl) was read in bins. The top band above the last row of VDD bumps (y = 165 um, 40 um below the top edge) reads 1.3% to 1.5% at y = 180 um and 2% to 2.5% at the edge: the mesh feeding it from the bumps. On one rail, y = 203.31 um, the drop climbs from 2.0% at x = 226 um to 3.105% at x = 236 um, where the row segment ends at channels[2]'s track memory (fakeregfile_32x46, x = 237.2 to 243.3 um). The core grid's VDD M5 straps stand every 7.2 um; the next one after x = 230.45 um would lie over the macro, so the cells from there to the row's end are fed along the M1 and M2 followpin rails alone (sign-off's 1.268 and 0.832 ohm a square on 18 nm rails, about 28 ohm a micron together). At that end stands sram_clock_channels_2__channel_track_memory, the macro's clock buffer (BUFx12f), placed at the macro's clock pins by flow/sram_clock.tcl: 29.3 uW on the bench workload against about 1 uW for the output buffers beside it, so some 42 uA over 5.3 um of rail, about 6 mV, which is the spike. The other three track-memory buffers on the top edge read 2.34% to 2.78% the same way, and the 18 other SRAM clock buffers, inside the block, 1.1% to 1.3%.
+
+The fix is at the buffer: eco/supply_place.tcl (commit 56af4b1), a step of both A0 passes (ECO_SUPPLY_PLACE), moves each SRAM clock buffer whose cell spans no VDD M5 strap along its row to the nearest site where it spans one, within 10 um and clear of fixed cells, locks it there through the pass's detailed placement, which legalizes the cells it lands on, and routes the nets of both again. Tried alone on d2_eco/pass1's database, it moved all 22 buffers (the four track-memory ones 4.5 to 5.3 um back from the row end, the rest 0.05 to 4.8 um), and the legalizer moved 30 cells, 3.3 um at most. The macro clock arrival changes by the wire of those few microns.
+
+The second A0 pass (d2_eco)
+---------------------------
+
+``make a0-finish FLOW_VARIANT=d2 NUM_CORES=12`` (commit 56af4b1) read d2_eco/pass1's database with its extracted SPEF:
+
+::
+
+    timing before slow setup: worst -17.0 ps, total -23.1 ps
+    timing before fast hold: worst -0.1 ps, total -0.1 ps
+    [INFO FLW-0982] eco: clk_core: 3412 port registers, mean 385.7 ps at the slow corner, 82 beyond 45.0 ps
+    [INFO FLW-0991] eco: clk_core: 7 of 3412 port registers beyond 45.0 ps of the mean 385.1 ps after the taps, worst 45.4 ps (estimate)
+    [INFO FLW-0992] eco: 10 clock buffers added.
+    eco: supply: 22 SRAM clock buffers moved onto VDD straps
+    [INFO FLW-0999] eco: slew start: 1 nets over 288 ps, 1 cells resized or added
+    [INFO RSZ-0032] Inserted 52 hold buffers.
+    timing repair slow setup: worst -7.5 ps, total -8.7 ps
+    timing repair slow hold: worst 19.0 ps, total 0.0 ps
+    timing repair fast hold: worst 8.6 ps, total 0.0 ps
+    eco: 139 cells placed, 377 nets to reroute
+
+On the extracted parasitics the first pass's taps read later than its estimate had: 82 clk_core port registers stood beyond the 45 ps aim (the header's port_data registers the latest, about 439 ps against the mean of 385.7), where the first pass's estimate had left 6. The pass moved 40 clock pins (its limit) and added 10 buffers, leaving 7 beyond the aim in its estimate. The figures before and after repair are at the flow's 1000 ps, placement estimates for the new nets.
+
+The detailed route stopped after 5 minutes with DRT-1231 at prefetch.g_bank[0].high.memory/wd_in[176], the macro at which the first pass had stopped too (wd_in[16] and [17]); the pass took 37 min 36 s and 32.7 GB. ``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/d2_eco NUM_CORES=14`` destroyed the wires of the macro's 520 nets and routed in a fresh session with no violation (3,040 after the first iteration, then 89, 34, 2, 2 and 0; 21 min 27 s, 26.7 GB). The A0 recipes now call that route by themselves when a pass stops so (commit 56af4b1). d2_eco is the A0 database of record from here on.
