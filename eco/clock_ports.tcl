@@ -69,8 +69,15 @@ proc clock_source {iterm} {
 }
 
 # registers in the combinational fan-out of the data inputs and the fan-in
-# of the outputs; scan, reset and clock ports are left out
-set skip_ports {scan_* rst_* clk_*}
+# of the outputs; reset, clock and scan control ports are left out. The scan
+# chains' data ports count, as sign-off's clocks check counts them: in the
+# sign-off of d2_eco, clk_core's latest port register
+# (unpacker.window[1].block_register.slice[4].value[30], 62.2 ps after the
+# mean at SS) was the first flop of chain 17, whose SI scan_in[17] drives,
+# and sign-off counted 3,458 clk_core port registers where this trace, with
+# every scan port left out, found 3,412. ECO_SCAN_PORTS = 0 leaves them out.
+set scan_ports [expr {[info exists ::env(ECO_SCAN_PORTS)] ? $::env(ECO_SCAN_PORTS) : 1}]
+set skip_ports [expr {$scan_ports ? {scan_en scan_mode rst_* clk_*} : {scan_* rst_* clk_*}}]
 set port_regs [dict create]
 foreach term [$block getBTerms] {
   set name [$term getName]
@@ -103,7 +110,8 @@ foreach term [$block getBTerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_register $inst]} {
-          if {[[$iterm getMTerm] getName] eq "D"} { dict set port_regs [$inst getName] $inst }
+          set data_pin [expr {[string match scan_in* $name] ? "SI" : "D"}]
+          if {[[$iterm getMTerm] getName] eq $data_pin} { dict set port_regs [$inst getName] $inst }
         } elseif {[is_comb $inst]} {
           foreach output_term [$inst getITerms] {
             if {[$output_term isOutputSignal] && [$output_term getNet] ne "NULL"} { lappend nets [$output_term getNet] }
