@@ -24,15 +24,6 @@ foreach corner {slow fast} tag {SS FF} {
 
 read_db $input
 
-# func constraints at the B0 period, scan_en left free as in the flow so
-# that shift paths keep their hold repair
-set ::env(SCAN_CONTROLS_FREE) 1
-set clock_tree_built 1
-set clk_core_period $period
-source constraints/lugger_ise_func.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
 # The flow writes one SPEF, because the platform has one set of extraction
 # rules, so a single file is read for both corners.
 set spef_files $::env(ECO_SPEF)
@@ -42,6 +33,20 @@ if {[llength $spef_files] == 1} {
 foreach corner {slow fast} spef $spef_files {
   read_spef -corner $corner $spef
 }
+
+# func constraints at the B0 period, scan_en left free as in the flow so
+# that shift paths keep their hold repair. The SDC is read after the SPEF:
+# its port budgets count from the register nearest the mean clock arrival,
+# which it picks as it is read. Read before the SPEF, the register picked
+# arrived earlier than sign-off's: the B0 round on d2_eco repaired
+# wr3_awready into channels[3]'s aw_skid_register gate to +10.8 ps, and
+# sign-off found -19.4 ps there (runs/d2.rst).
+set ::env(SCAN_CONTROLS_FREE) 1
+set clock_tree_built 1
+set clk_core_period $period
+source constraints/lugger_ise_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # routing layers, adjustments and wire RC of the flow
 source flow/grt_pre.tcl
