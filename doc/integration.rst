@@ -72,12 +72,12 @@ Power
 
 The block's supply straps are on M8 (horizontal) and M9 (vertical), and its VDD and VSS are reached from the chip's grid on M9. The block's own static drop limit is 3% of the supply, so the chip's grid above it must leave room for that share within the chip's total drop budget, because the drops of the two levels add. The block's sign-off feeds each rail at bump sites 50 um apart, as points on the M9 straps under each pad.
 
-On the A0 database (run d1_eco, sign-off at TT on the bench's workload between its first and last payload beats), the block takes 208.3 mW, of which 130.5 mW in the macros, whose power comes from their Liberty views only and is an estimate. Its static drop is 2.89% of the supply on VDD and 1.71% on VSS, so of a chip budget of 3% the block takes up to 2.89 points on VDD and leaves 0.11 points for the chip's grid and package above it. At B0 (b0/round1, the workload at 1,000 ps) the block takes 214.9 mW (134.0 mW in the macros) and drops 2.997% on VDD and 1.749% on VSS: the whole of a 3% chip budget on VDD, with its worst point at the SRAM clock buffer beside channels[2]'s track memory, so a chip that holds its total to 3% needs a budget of its own above the block or a block drop limit below the specification's. The drop map is in runs/excerpts/d1_eco_ir_map.txt.
+On the A0 database (run d2_eco, sign-off at TT on the bench's workload between its first and last payload beats), the block takes 209.7 mW, of which 130.5 mW is in the macros, whose power comes from their Liberty views only and is an estimate. Its static drop is 2.530% of the supply on VDD and 1.691% on VSS, so of a chip budget of 3% the block takes up to 2.530 points on VDD and leaves 0.47 points for the chip's grid and package above it. The worst VDD point is in channels[2]'s track memory macro, at (240.3, 196.1) um. The earlier worst point, at the SRAM clock buffer beside that macro, was removed by moving the SRAM clock buffers onto the core grid's M5 VDD straps (eco/supply_place.tcl). At B0 on d1_eco (b0/round1, the workload at 1,000 ps) the block takes 214.9 mW (134.0 mW in the macros) and drops 2.997% on VDD and 1.749% on VSS, which is the whole of a 3% chip budget on VDD, with its worst point at the SRAM clock buffer beside channels[2]'s track memory, so a chip that holds its total to 3% needs a budget of its own above the block or a block drop limit below the specification's. The A0 drop map is in runs/excerpts/d2_eco_ir_map.txt.
 
 Clocks at the pins
 ------------------
 
-Each clock is built inside the block from its port, and the chip's tree balances to the block's insertion. The arrival at the registers' clock pins of the A0 database, from the port, with the extracted parasitics (sign-off's timing tables, func mode; make integration-tables):
+Each clock is built inside the block from its port, and the chip's tree balances to the block's insertion. The arrival at the registers' clock pins of the A0 database (run d2_eco), from the port, with the extracted parasitics (sign-off's timing tables, func mode; make integration-tables):
 
 .. list-table::
    :header-rows: 1
@@ -89,26 +89,26 @@ Each clock is built inside the block from its port, and the chip's tree balances
      - FF min / median / max (ps)
    * - clk_core
      - 22,892
-     - 288.2 / 361.4 / 486.1
-     - 213.6 / 267.3 / 380.4
-     - 171.6 / 216.6 / 322.3
+     - 310.3 / 370.7 / 488.5
+     - 226.2 / 276.2 / 392.3
+     - 181.3 / 224.3 / 340.8
    * - clk_csr
      - 77
-     - 75.1 / 76.4 / 78.4
-     - 52.5 / 54.0 / 55.9
-     - 40.5 / 42.2 / 44.2
+     - 75.7 / 77.8 / 79.2
+     - 52.9 / 54.9 / 56.3
+     - 40.8 / 42.9 / 44.3
    * - clk_fabric
      - 1,733
-     - 174.5 / 237.0 / 275.1
-     - 128.3 / 182.1 / 218.8
-     - 103.1 / 152.6 / 188.6
+     - 199.7 / 236.6 / 258.6
+     - 152.5 / 182.3 / 202.3
+     - 122.7 / 153.4 / 172.4
 
-The ports' budgets (specification, Timing plan) count from the mean arrival at each clock's port registers, which sign-off gives as 367.0 ps at SS, 275.2 ps at TT and 225.7 ps at FF for clk_core, 243.1, 187.2 and 157.0 ps for clk_fabric, and 76.7, 54.1 and 42.3 ps for clk_csr. A top that clocks a neighbour at the block's mean arrival sees the budgets as written. clk_core's port registers are not all within the specification's 5% of that mean: 48 of 3,465 are up to 69.5 ps late at SS (the sign-off clocks check, open), which the port table below includes.
+The ports' budgets (specification, Timing plan) count from the mean arrival at each clock's port registers, which sign-off gives as 372.2 ps at SS, 279.3 ps at TT and 229.6 ps at FF for clk_core, 236.4, 181.2 and 151.5 ps for clk_fabric, and 77.8, 54.9 and 42.9 ps for clk_csr. A top that clocks a neighbour at the block's mean arrival sees the budgets as written. The specification holds each clock's port registers within 5% of its period of that mean (52.1 ps for clk_core). Those of clk_fabric and clk_csr meet it, but of clk_core's 3,458 port registers, 35 are up to 62.2 ps late at SS, 5 are up to 57.2 ps late at TT and 2 are up to 53.2 ps late at FF. The sign-off clocks check reports this as open, and the port table below includes it. The latest at every corner is unpacker.window[1].block_register.slice[4].value[30], the first flop of scan chain 17, which is a port register only through its SI from scan_in[17].
 
 Port timing
 -----------
 
-Each port's budget is a fraction of its clock's period outside the block: 40% for the header, payload, completion and pass-through, 50% for the masters and the register port, with a BUFx4 driver and a 4 fF load on every port in the block's SDC. The worst slack of the port paths inside the block, by interface, at each corner of the A0 sign-off (run d1_eco, 1041.6 ps), is the margin left to the block's side of each budget. The header input's -4.5 ps at SS is an open miss (hdr_valid into header.invalidate_remaining[5]), and every port meets hold at FF by at least 1.3 ps:
+Each port's budget is a fraction of its clock's period outside the block: 40% for the header, payload, completion and pass-through, 50% for the masters and the register port, with a BUFx4 driver and a 4 fF load on every port in the block's SDC. The worst slack of the port paths inside the block, by interface, at each corner of the A0 sign-off (run d2_eco, 1041.6 ps), is the margin left to the block's side of each budget. Setup is met at every corner, with the least margin, +0.2 ps at SS, on wr3_awready into the enable of a clock-gate clone of channels[3].channel.aw_skid_register.slice[0]. Hold is met with +10.4 ps at SS, +5.1 ps at TT and +2.6 ps at FF, the worst paths being scan links inside the header, and every port meets hold at FF by at least 13.0 ps:
 
 .. list-table::
    :header-rows: 1
@@ -122,146 +122,146 @@ Each port's budget is a fraction of its clock's period outside the block: 40% fo
      - hold FF (ps)
    * - cpl
      - input
-     - +79.1
-     - +115.4
-     - +202.3
-     - +46.3
-     - +11.5
+     - +39.3
+     - +140.1
+     - +190.9
+     - +94.9
+     - +66.6
    * - cpl
      - output
-     - +222.3
-     - +156.2
-     - +332.9
-     - +108.3
-     - +79.7
+     - +243.2
+     - +143.3
+     - +348.6
+     - +98.6
+     - +73.3
    * - csr
      - input
-     - +4464.9
-     - +48.5
-     - +4539.8
-     - +30.9
-     - +16.0
+     - +4435.6
+     - +88.9
+     - +4513.0
+     - +55.7
+     - +35.6
    * - csr
      - output
-     - +4516.1
-     - +96.9
-     - +4574.2
-     - +63.5
-     - +44.1
+     - +4514.6
+     - +93.8
+     - +4573.3
+     - +61.7
+     - +43.1
    * - hdr
      - input
-     - -4.5
-     - +94.1
-     - +212.4
-     - +36.7
-     - +5.5
+     - +93.3
+     - +116.3
+     - +267.9
+     - +61.3
+     - +30.1
    * - hdr
      - output
-     - +217.9
-     - +214.9
-     - +324.9
-     - +158.5
-     - +123.7
+     - +235.0
+     - +216.6
+     - +348.3
+     - +154.2
+     - +116.2
    * - pld
      - input
-     - +119.7
-     - +8.5
-     - +275.6
-     - +9.3
-     - +6.8
+     - +101.0
+     - +98.6
+     - +265.3
+     - +66.8
+     - +45.9
    * - pld
      - output
-     - +191.0
-     - +190.0
-     - +312.2
-     - +120.4
-     - +79.9
+     - +186.8
+     - +264.6
+     - +313.5
+     - +178.1
+     - +127.0
    * - rd
      - input
-     - +73.5
+     - +30.3
+     - +115.7
+     - +196.3
+     - +63.9
+     - +35.3
+   * - rd
+     - output
+     - +94.0
+     - +115.1
+     - +185.2
+     - +83.3
+     - +64.6
+   * - tx
+     - input
+     - +50.9
      - +51.5
-     - +219.2
-     - +24.5
-     - +1.3
-   * - rd
-     - output
-     - +49.8
-     - +114.5
      - +139.4
-     - +90.3
-     - +76.4
-   * - tx
-     - input
-     - +59.7
-     - +22.3
-     - +150.2
-     - +16.2
-     - +11.3
+     - +41.1
+     - +19.0
    * - tx
      - output
-     - +196.1
-     - +87.9
-     - +314.5
-     - +56.1
-     - +34.8
+     - +253.4
+     - +86.9
+     - +339.9
+     - +54.3
+     - +34.1
    * - wr0
      - input
-     - +53.6
-     - +49.3
-     - +175.1
-     - +28.4
-     - +17.1
+     - +1.4
+     - +147.0
+     - +141.4
+     - +91.0
+     - +58.5
    * - wr0
      - output
-     - +48.4
+     - +85.4
+     - +92.5
+     - +191.4
+     - +63.2
+     - +47.4
+   * - wr1
+     - input
+     - +33.4
+     - +152.5
+     - +160.1
+     - +92.0
+     - +56.7
+   * - wr1
+     - output
      - +94.8
-     - +140.7
-     - +67.0
-     - +49.9
-   * - wr1
-     - input
-     - +42.5
-     - +37.7
-     - +164.3
-     - +27.6
-     - +15.4
-   * - wr1
-     - output
-     - +83.6
-     - +70.7
-     - +181.3
-     - +41.4
+     - +69.1
+     - +209.8
+     - +40.2
      - +25.0
    * - wr2
      - input
-     - +44.5
-     - +44.3
-     - +162.4
-     - +31.4
-     - +21.9
+     - +44.2
+     - +97.6
+     - +179.0
+     - +73.4
+     - +49.7
    * - wr2
      - output
-     - +65.5
-     - +73.8
-     - +165.7
-     - +41.2
-     - +23.4
+     - +69.3
+     - +60.4
+     - +192.2
+     - +29.4
+     - +13.0
    * - wr3
      - input
-     - +50.3
-     - +51.0
-     - +148.5
-     - +38.0
-     - +22.4
+     - +0.2
+     - +87.6
+     - +125.2
+     - +58.3
+     - +40.3
    * - wr3
      - output
-     - +54.1
-     - +68.5
-     - +135.0
-     - +39.9
-     - +23.7
+     - +67.4
+     - +57.4
+     - +184.7
+     - +29.6
+     - +14.9
 
-At B0 (1,000 ps) the same budgets keep their fractions; the B0 figures are in the run record of the B0 round (runs/d1.rst).
+At B0 (1,000 ps) the same budgets keep their fractions. The figures of the B0 round on d1_eco are in its run record (runs/d1.rst).
 
 Macro timing views
 ------------------
@@ -271,14 +271,14 @@ The kit's fakeram and fakeregfile macros have typical Liberty views only. Sign-o
 Views and rebuilding
 --------------------
 
-``make views`` writes, for A0 (``build/views/a0``) and B0 (``build/views/b0``): the GDS, an abstract LEF, a Liberty timing view for each of the slow, typical and fast corners, each written in a session of its own (with several corners loaded, the fast view gets the slow corner's clock-to-output), the final netlist, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner) and the SDC of the func and shift modes as read. The views are written without the SDC's port driver, since a Liberty view counts a driving cell into every arc. Both levels took 17 min 46 s (on d1_eco and b0/round1, beside other runs). The views are built, not committed.
+``make views`` writes, for A0 (``build/views/a0``) and B0 (``build/views/b0``): the GDS, an abstract LEF, a Liberty timing view for each of the slow, typical and fast corners, each written in a session of its own (with several corners loaded, the fast view gets the slow corner's clock-to-output), the final netlist, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner) and the SDC of the func and shift modes as read. The views are written without the SDC's port driver, since a Liberty view counts a driving cell into every arc. Both levels took 17 min 46 s beside other runs, a time measured on run d1_eco and the B0 round on it, not on d2_eco. The views are built, not committed.
 
-A0 and B0 rebuild from a clean checkout with ``make signoff`` (the flow to GDS, the A0 finishing round, the A0 sign-off, the project's own checks, the B0 timing rounds and the B0 sign-off); ``make eco`` reruns the B0 rounds alone on an existing A0 database. The README gives the times of each stage.
+A0 and B0 rebuild from a clean checkout with ``make signoff`` (the flow to GDS, the two A0 finishing passes, the A0 sign-off, the project's own checks, the B0 timing rounds and the B0 sign-off); ``make eco`` reruns the B0 rounds alone on an existing A0 database. The README gives the times of each stage.
 
 Scan
 ----
 
-Scan is stitched inside the block by location. Each chain holds flip-flops of one clock domain only and at most 400 of them, so no lockup latch is needed. scan_in[i] and scan_out[i] are the ends of chain i. The chains of each domain are numbered from 0 in the order core, fabric, register port, and the chain count of each domain follows from its flop count. In run d1 (the flow's scan report, build/flow/reports/asap7/lugger_ise/d1/scan_chains.txt):
+Scan is stitched inside the block by location. Each chain holds flip-flops of one clock domain only and at most 400 of them, so no lockup latch is needed. scan_in[i] and scan_out[i] are the ends of chain i. The chains of each domain are numbered from 0 in the order core, fabric, register port, and the chain count of each domain follows from its flop count. In run d2, on which d2_eco is built (the flow's scan report, build/flow/reports/asap7/lugger_ise/d2/scan_chains.txt):
 
 .. list-table::
    :header-rows: 1

@@ -248,7 +248,7 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 3 (M4 spacing at abutting macros); drc and lvs met at sign-off
      - 20,419 (sign-off)
      - d1.rst
-   * - b0/round1
+   * - b0/round1 (on d1_eco)
      - 6aee2a9 (B0 timing round on d1_eco, 6 threads, 59 min, 29.2 GB)
      - GDS; whole sign-off run with signoff/lugger_ise_b0.toml: SIGNOFF FAIL (slack, frozen, equiv, drc, lvs met; routing, clocks, electrical failed for want of B0 pending rows; power and ir on the workload period, run again)
      - -36.2 before; +10.1 after its repair; +4.4 routed; sign-off at 1000 ps: +4.4
@@ -291,4 +291,26 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 
      - 8,825 in the pass's own route; 0 after the route from a fresh session
      - not measured
+     - d2.rst
+   * - d2_eco
+     - 56af4b1 (second A0 pass on d2_eco/pass1: 40 clock moves, 10 clock buffers, the 22 SRAM clock buffers onto VDD straps, 52 hold buffers; 12 threads, 37 min 36 s, 32.7 GB, stopped at DRT-1231; routed again from a fresh session, 14 threads, 21 min 27 s, 26.7 GB)
+     - GDS; whole sign-off run: SIGNOFF FAIL (routing, slack, electrical on stale rows only; clocks open); the A0 database
+     - -17.0 before; -7.5 after its repair, before routing; sign-off at 1041.6 ps: +0.2
+     - pass: extracted SPEF of pass 1 and placement estimates, 1000 ps; sign-off, extracted, 1041.6 ps
+     - -8.7 after repair; 0 at sign-off
+     - pass: SS +19.0, FF +8.6 after repair; sign-off: SS +10.4, TT +5.1, FF +2.6; hold buffers 2,601 (flow) + 4,850 (pass 1) + 52
+     - 
+     - 0 (router and sign-off); drc and lvs met
+     - 20,479 (sign-off)
+     - d2.rst
+   * - b0/round1 (on d2_eco)
+     - 56af4b1 (B0 timing round on d2_eco, 6 threads, 9 min 20 s, stopped before its detailed route with 24 GB free against 25; routed from a fresh session at 5d8a4e1, 6 threads, 34 min 11 s, 24.8 GB)
+     - GDS; whole sign-off run with signoff/lugger_ise_b0.toml (see d2.rst)
+     - -3.8 before; +10.8 after its repair; sign-off at 1000 ps: -19.4 (3 endpoints, wr3_awready into a clock-gate enable), the round having read its SDC before the SPEF
+     - round: extracted SPEF and placement estimates, 1000 ps; sign-off, extracted, 1000 ps
+     - 0 after repair; -48.1 at sign-off
+     - round: SS +19.0, FF +8.6 after repair
+     - 
+     - 0 (router and sign-off)
+     - 
      - d2.rst

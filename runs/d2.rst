@@ -207,3 +207,75 @@ The second A0 pass (d2_eco)
 On the extracted parasitics the first pass's taps read later than its estimate had: 82 clk_core port registers stood beyond the 45 ps aim (the header's port_data registers the latest, about 439 ps against the mean of 385.7), where the first pass's estimate had left 6. The pass moved 40 clock pins (its limit) and added 10 buffers, leaving 7 beyond the aim in its estimate. The figures before and after repair are at the flow's 1000 ps, placement estimates for the new nets.
 
 The detailed route stopped after 5 minutes with DRT-1231 at prefetch.g_bank[0].high.memory/wd_in[176], the macro at which the first pass had stopped too (wd_in[16] and [17]); the pass took 37 min 36 s and 32.7 GB. ``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/d2_eco NUM_CORES=14`` destroyed the wires of the macro's 520 nets and routed in a fresh session with no violation (3,040 after the first iteration, then 89, 34, 2, 2 and 0; 21 min 27 s, 26.7 GB). The A0 recipes now call that route by themselves when a pass stops so (commit 56af4b1). d2_eco is the A0 database of record from here on.
+
+Sign-off of d2_eco
+------------------
+
+``signoff run signoff/lugger_ise.toml -D variant=d2_eco -j 8 --out build/signoff/lugger_ise --record`` (commit 56af4b1, 1 h 33 min beside the B0 round's route; runs/excerpts/d2_eco_signoff.txt) gave
+
+::
+
+    SIGNOFF FAIL lugger_ise (not signed off): 24 passed; failed: routing, slack, electrical; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+routing, slack and electrical passed every item and failed only on their pending rows, which matched nothing and are removed (commit d2814a4). Its figures are in runs/signoff.csv. Against the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - d2_eco/pass1
+     - d2_eco
+   * - setup at 1041.6 ps
+     - -12.3 ps at SS (wr0_awready into channels[0]'s aw_skid_register gate)
+     - +0.2 ps at SS (wr3_awready into channels[3].channel.aw_skid_register.slice[0]'s gate clone), +125.2 ps at TT, +188.8 ps at FF; shift met by over 4 ns
+   * - hold
+     - SS +6.9, TT +3.3, FF +0.6 ps
+     - SS +10.4, TT +5.1, FF +2.6 ps (header.check into header.port_data's SI, a scan link), func and shift
+   * - data slew and capacitance
+     - pass
+     - pass: worst slew 0.2926 ns at SS (limit 0.32), capacitance 16.89 fF (limit 23.04)
+   * - static drop
+     - VDD 3.105%, VSS 1.69%
+     - VDD 2.530% (17.7 mV at channels[2]'s track memory itself), VSS 1.691%; map in runs/excerpts/d2_eco_ir_map.txt
+   * - clk_core port skew (at most 52.1 ps)
+     - 62.0 / 57.0 / 53.0 ps at SS / TT / FF (49, 5, 2 over)
+     - 62.2 / 57.2 / 53.2 ps (35, 5, 2 over of 3,458); unpacker.window[1].block_register.slice[4].value[30] the latest at every corner
+   * - clock-pin slew at TT
+     - pass
+     - 49.5 ps (limit 60)
+   * - routing
+     - 0 violations
+     - 0 violations, 1,544,970 um of wire, 1,493,642 vias
+   * - power at TT, bench workload
+     - 209.7 mW
+     - 209.7 mW (130.5 mW in the macros, an estimate from their Liberty views)
+   * - cells
+     - 135,269
+     - 135,373 placed (54.7% of the core, macros included)
+
+The static drop fell by 0.575 points where the SRAM clock buffer stood; the worst point is now in the track memory macro's own pins, at the top band that the bumps feed from 40 um away.
+
+The port skew is where the finishing passes could not see it. Sign-off counts 3,458 clk_core port registers; the passes' trace (eco/clock_ports.tcl) left every scan port out and found 3,412. The latest register at every corner, unpacker.window[1].block_register.slice[4].value[30] (434.4 ps at SS against the mean of 372.2), is the first flop of scan chain 17, a port register only by its SI from scan_in[17]. The trace now counts the scan chains' data ports (scan_in to SI, scan_out from the last flop) and leaves scan_en and scan_mode out (commit 565ac92). A trial of the clock steps on d2_eco (ECO_TRIAL, 8 threads) then found sign-off's 3,458 registers, 95 of them beyond the 45 ps aim where it had seen 82; its moves and 22 taps left 21 beyond, the worst 49.3 ps in its estimate. The scan heads behind the unpacker's clock gates (466.3 ps in the round's own derated figures) take taps from their gate's own net.
+
+Own checks on d2_eco
+--------------------
+
+``make -k own-checks FLOW_VARIANT=d2 FINAL_RESULTS=... GATE_ODB=... SLVT_ODB=... FLOORPLAN_ODB=...`` on d2_eco (commit 56af4b1):
+
+- floorplan: 0 failures, 47.97% at the start, 54.7% placed;
+- SLVT share: 3.6% of 135,373 cells (L 44,893, R 85,574, SL 4,906), limit 28%;
+- scan shift: PASS, 64 chains, 24,690 scan flops, 459 shift cycles;
+- four-state reset: PASS, 19 control outputs, 280 samples over two resets;
+- clock insertion (30 ps window, flow SPEF, no derating): 1,201 misses at SS and 1,099 at FF. clk_core's 22,914 registers arrive at 310.3 to 488.5 ps (mean 372.2) at SS, its port registers at 316.3 to 413.0 ps around their mean of 358.1; at FF the registers span 181.3 to 340.8 ps. The check's port registers are those of the data ports (3,412), as the passes' trace had them before commit 565ac92.
+
+The rounds' port budgets
+------------------------
+
+The B0 round on d2_eco repaired setup at 1000 ps to +10.8 ps at SS in its own figures, and sign-off found wr3_awready into channels[3].channel.aw_skid_register.slice[0].gate.gate_clone_1's enable at -19.4 ps (below, B0 on d2_eco). The constraints count each port's budget from the register nearest the mean clock arrival (the sign-off tool's at_mean_arrival, constraints/lugger_ise_common.sdc), and that register is picked when the SDC is read. eco/round.tcl read the SDC before the SPEF, so it picked on unannotated arrivals. The same path on b0/round1's database, the SDC read before and after the SPEF, in two sessions (2 threads each):
+
+::
+
+    before: reference completion.compare[0].entry_register.slice[0].value[13] at 366.9 ps, input external delay to 866.9 ps, slack +16.2 ps (MET)
+    after:  reference channels[0].channel.entry[1].entry_register.slice[5].value[35] at 399.5 ps, input external delay to 899.5 ps, slack -16.4 ps (VIOLATED)
+
+Sign-off's reference arrived at 402.4 ps and gave -19.4 ps. On this database the round's figure for the path was 32.6 ps better than with the SDC after the SPEF. The earlier rounds read the SDC the same way; d2_eco/pass1's -12.3 ps at wr0_awready and d1_eco's -4.5 ps at hdr_valid were port paths too, though neither was timed again in this way. The rounds now read the SDC after the SPEF (commit c350b4f).
