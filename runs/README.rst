@@ -305,12 +305,12 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - d2.rst
    * - b0/round1 (on d2_eco)
      - 56af4b1 (B0 timing round on d2_eco, 6 threads, 9 min 20 s, stopped before its detailed route with 24 GB free against 25; routed from a fresh session at 5d8a4e1, 6 threads, 34 min 11 s, 24.8 GB)
-     - GDS; whole sign-off run with signoff/lugger_ise_b0.toml (see d2.rst)
+     - GDS; whole sign-off run with signoff/lugger_ise_b0.toml: SIGNOFF FAIL (slack failed; clocks open; frozen, equiv, drc, lvs, routing, electrical, ir met); the B0 database
      - -3.8 before; +10.8 after its repair; sign-off at 1000 ps: -19.4 (3 endpoints, wr3_awready into a clock-gate enable), the round having read its SDC before the SPEF
      - round: extracted SPEF and placement estimates, 1000 ps; sign-off, extracted, 1000 ps
      - 0 after repair; -48.1 at sign-off
-     - round: SS +19.0, FF +8.6 after repair
+     - round: SS +19.0, FF +8.6 after repair; sign-off: SS +24.2, TT +16.2, FF +8.8; 33 hold cells
      - 
      - 0 (router and sign-off)
-     - 
+     - 20,482 (sign-off)
      - d2.rst

@@ -279,3 +279,57 @@ The B0 round on d2_eco repaired setup at 1000 ps to +10.8 ps at SS in its own fi
     after:  reference channels[0].channel.entry[1].entry_register.slice[5].value[35] at 399.5 ps, input external delay to 899.5 ps, slack -16.4 ps (VIOLATED)
 
 Sign-off's reference arrived at 402.4 ps and gave -19.4 ps. On this database the round's figure for the path was 32.6 ps better than with the SDC after the SPEF. The earlier rounds read the SDC the same way; d2_eco/pass1's -12.3 ps at wr0_awready and d1_eco's -4.5 ps at hdr_valid were port paths too, though neither was timed again in this way. The rounds now read the SDC after the SPEF (commit c350b4f).
+
+B0 on d2_eco
+------------
+
+``make eco FLOW_VARIANT=d2 ECO_FROM=d2_eco ECO_ROUNDS=1 ECO_THREADS=6`` (commit 56af4b1) ran the B0 round on d2_eco beside d2_eco's sign-off:
+
+::
+
+    timing before slow setup: worst -3.8 ps, total -3.8 ps
+    timing repair slow setup: worst 10.8 ps, total 0.0 ps
+    timing repair fast hold: worst 8.6 ps, total 0.0 ps
+    eco: 33 cells placed, 66 nets to reroute
+    eco: detailed route not run, 24 GB available and 25 GB needed
+
+It stopped at its memory guard with the sign-off alongside, after 9 min 20 s. eco/route_again.tcl now routes such a round from its global-route database with nothing destroyed (commit 5d8a4e1): ``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/b0/round1 NUM_CORES=6`` routed it with no violation (183, 2 and 0 after the first three iterations; 34 min 11 s, 24.8 GB). ``make eco-touched``: 33 added and 5 resized, 38 of 135,395 A0 instances (0.028%, limit 4%); SLVT share 3.6% of 135,406 cells (limit 32%).
+
+``signoff run signoff/lugger_ise_b0.toml -D a0=d2_eco -D round=round1 -j 6 --out build/signoff/lugger_ise_b0 --record`` (commit c67e063, 1 h 27 min; runs/excerpts/b0_d2_eco_signoff.txt) gave
+
+::
+
+    SIGNOFF FAIL lugger_ise_b0 (not signed off): 27 passed; failed: slack; open: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check at 1000 ps
+     - b0/round1 on d1_eco
+     - b0/round1 on d2_eco
+   * - setup
+     - +4.4 ps at SS
+     - -19.4 ps at SS on 3 endpoints (wr3_awready into channels[3].channel.aw_skid_register.slice[0].gate.gate_clone_1's enable), +106.4 ps at TT, +170.7 ps at FF
+   * - hold
+     - SS +7.1, FF +1.1 ps
+     - SS +24.2, TT +16.2, FF +8.8 ps
+   * - data slew
+     - 7 pins over, worst 0.3282 ns
+     - 0 pins over, worst 0.2872 ns
+   * - routing
+     - 3 violations (A0's)
+     - none
+   * - clk_core port skew (at most 50.0 ps)
+     - 69.4 ps at SS (85 over)
+     - 62.2 ps at SS (261 of 3,458 over), 57.2 at TT (5), 53.2 at FF (6)
+   * - static drop
+     - 2.997% VDD
+     - 2.616% VDD, 1.734% VSS
+   * - power at TT
+     - 214.9 mW
+     - 216.2 mW
+   * - frozen, equiv, rtl, gatesim, drc, lvs
+     - pass
+     - pass
+
+The setup miss is the one the round timed at +10.8 ps. The round read its SDC before the SPEF and so counted the port's budget from an earlier register than sign-off does (The rounds' port budgets, above). With the SDC read after the SPEF, the same path reads -16.4 ps in the round's own timing, which a B0 round can repair by sizing: in sign-off's path, the port's input buffer (BUFx2, 61 ps into 29 fF) and an OR3x1 (125 ps) take most of the delay. A second B0 round with the corrected script was not run on this database. The port skew is A0's tree, which B0 keeps, against the 50.0 ps that 5% of the B0 period allows; the rows lugger_ise_b0:slack and lugger_ise_b0:clocks of signoff/pending stand for both.

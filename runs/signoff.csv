@@ -26,16 +26,16 @@ lugger_ise_b0,bench_payload_bytes_per_cycle,64
 lugger_ise_b0,bench_random_payload_bytes_per_cycle,50.46
 lugger_ise_b0,bench_traffic_end_ns,3593.5
 lugger_ise_b0,bench_traffic_start_ns,927
-lugger_ise_b0,cell_area_um2,20444
+lugger_ise_b0,cell_area_um2,20482.3
 lugger_ise_b0,core_area_um2,66114
 lugger_ise_b0,die_area_um2,67260.2
 lugger_ise_b0,excepted_endpoints,324
 lugger_ise_b0,exceptions,14
-lugger_ise_b0,hold_slack_ns,0.001054
+lugger_ise_b0,hold_slack_ns,0.008758
 lugger_ise_b0,max_delays_ns,11.9523
 lugger_ise_b0,period_ns,1
-lugger_ise_b0,power_mw,214.856
-lugger_ise_b0,setup_slack_ns,0.004447
+lugger_ise_b0,power_mw,216.163
+lugger_ise_b0,setup_slack_ns,-0.019353
 lugger_ise_b0,synth_cells,100908
-lugger_ise_b0,timed_endpoints,109743
-lugger_ise_b0,wire_length_um,1.56606e+06
+lugger_ise_b0,timed_endpoints,109755
+lugger_ise_b0,wire_length_um,1.54499e+06
