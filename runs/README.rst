@@ -314,3 +314,25 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 0 (router and sign-off)
      - 20,482 (sign-off)
      - d2.rst
+   * - d2_eco3
+     - c350b4f (a third A0 pass on d2_eco, a trial: scan ports counted, SDC after the SPEF; 40 clock moves, 22 clock buffers, 17 hold buffers; 8 threads, 15 min 33 s to its memory guard; routed from a fresh session, 8 threads, 28 min 25 s, 25.1 GB)
+     - GDS; whole sign-off run: SIGNOFF FAIL (slack: hold at TT and FF on one scan link; clocks: port skew at SS and 3 clock-pin slew pins), not recorded
+     - -16.4 before; -4.7 after its repair; sign-off at 1041.6 ps: +7.0
+     - pass: extracted SPEF of d2_eco and placement estimates, 1000 ps; sign-off, extracted, 1041.6 ps
+     - -4.7 after repair; 0 at sign-off
+     - pass: FF +10.1 after repair; sign-off: SS +7.3, TT -1.3, FF -6.4 (1 endpoint)
+     - 
+     - 0 (router and sign-off)
+     - not read
+     - d2.rst
+   * - b0_eco3/round1
+     - c350b4f (B0 timing round on d2_eco3, a trial, the SDC after the SPEF; 6 threads, 41 min 53 s, 29.4 GB)
+     - GDS; whole sign-off run with signoff/lugger_ise_b0.toml, not recorded: every slack item met (fails only on the pending row of b0/round1); clocks open on the frozen tree
+     - -33.4 before; +11.8 after its repair; sign-off at 1000 ps: met, +12.1 at SS in its tables
+     - round: extracted SPEF and placement estimates, 1000 ps; sign-off, extracted, 1000 ps
+     - 0
+     - sign-off: SS +17.7, TT +13.1, FF +8.8
+     - 
+     - 0 (router)
+     - not read
+     - d2.rst

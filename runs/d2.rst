@@ -333,3 +333,78 @@ It stopped at its memory guard with the sign-off alongside, after 9 min 20 s. ec
      - pass
 
 The setup miss is the one the round timed at +10.8 ps. The round read its SDC before the SPEF and so counted the port's budget from an earlier register than sign-off does (The rounds' port budgets, above). With the SDC read after the SPEF, the same path reads -16.4 ps in the round's own timing, which a B0 round can repair by sizing: in sign-off's path, the port's input buffer (BUFx2, 61 ps into 29 fF) and an OR3x1 (125 ps) take most of the delay. A second B0 round with the corrected script was not run on this database. The port skew is A0's tree, which B0 keeps, against the 50.0 ps that 5% of the B0 period allows; the rows lugger_ise_b0:slack and lugger_ise_b0:clocks of signoff/pending stand for both.
+
+A third A0 pass with both corrections (d2_eco3, a trial)
+--------------------------------------------------------
+
+``make a0-finish FLOW_VARIANT=d2 A0_VARIANT=d2_eco3 A0_FINISH_FROM=build/flow/results/asap7/lugger_ise/d2_eco NUM_CORES=8`` (commit c350b4f: the scan ports counted, the SDC read after the SPEF) ran the finishing pass once more on d2_eco. It is a trial: `make a0-eco` runs two passes, not three, so no clean `make signoff` gives this database.
+
+::
+
+    timing before slow setup: worst -16.4 ps, total -43.2 ps
+    [INFO FLW-0982] eco: clk_core: 3458 port registers, mean 385.9 ps at the slow corner, 95 beyond 45.0 ps
+    [INFO FLW-0991] eco: clk_core: 21 of 3458 port registers beyond 45.0 ps of the mean 385.1 ps after the taps, worst 49.3 ps (estimate)
+    [INFO FLW-0992] eco: 22 clock buffers added.
+    eco: supply: 0 SRAM clock buffers moved onto VDD straps
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    timing repair slow setup: worst -4.7 ps, total -4.7 ps
+    timing repair fast hold: worst 10.1 ps, total 0.0 ps
+    eco: 70 cells placed, 164 nets to reroute
+    eco: detailed route not run, 23 GB available and 25 GB needed
+
+With the SDC read after the SPEF, d2_eco's setup at 1000 ps reads -16.4 ps where the second pass had read -3.8. The pass took 15 min 33 s to its memory guard (B0's sign-off ran alongside) and was routed from a fresh session (``make eco-route-again ... NUM_CORES=8``, 28 min 25 s, 25.1 GB, 698, 19, 3 and 0 violations). Its sign-off (``signoff run signoff/lugger_ise.toml -D variant=d2_eco3 -j 6 --out build/signoff/lugger_ise_d2_eco3``, 1 h 15 min; its --record output was not kept, so runs/signoff.csv stays d2_eco's):
+
+::
+
+    SIGNOFF FAIL lugger_ise (not signed off): 26 passed; failed: slack; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+            fail hold/func/FF: -0.006443 ns (at least 0), header.check[115]$_DFF_P_/QN to header.port_data[125]$_DFF_P_/SI; 1 of 52658 endpoints miss, by 0.006443 ns in all
+            fail port_skew/func/SS/clk_core: 0.060863 ns (at most 0.05208), payload.main_register.slice[6].value[7]$_DFF_P_/CLK at 0.3116, mean 0.3725; 39 of 3458 port registers over
+            fail slew/func/TT: 87.543 ps (at most 60), csr.counters[5].event_count[0]$_SDFF_PN0_/CLK; 3 of 24702 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - d2_eco
+     - d2_eco3
+   * - clk_core port skew, SS / TT / FF (at most 52.1 ps)
+     - 62.2 / 57.2 / 53.2 ps (35, 5, 2 over)
+     - 60.9 / 50.2 / 45.2 ps (39, 0, 0 over); the worst at SS is now early, payload.main_register.slice[6].value[7]
+   * - clock-pin slew at TT
+     - 49.5 ps
+     - 87.5 ps at csr.counters[5].event_count[0] (3 pins over)
+   * - setup at 1041.6 ps
+     - +0.2 ps at SS
+     - +7.0 ps at SS, +125.7 at TT, +188.8 at FF
+   * - hold
+     - +10.4 / +5.1 / +2.6 ps
+     - +7.3 ps at SS, -1.3 ps at TT and -6.4 ps at FF on one scan link (header.check[115] into header.port_data[125]'s SI)
+   * - static drop, power, routing, electrical
+     - 2.530%, 209.7 mW, 0 violations, pass
+     - 2.530%, 209.8 mW, 0 violations, pass
+
+The scan heads and tails are now within reach: clk_core meets the port-skew limit at TT and FF for the first time, and the late tail that bounded every earlier pass is gone. Three new misses came with the pass, each traced to a step that trusts a placement estimate. csr.counters[5].event_count[0], a port register only through the scan chain, was moved from clknet_2_3__leaf_clk_core_group_67 (449.7 ps) to clknet_2_0__leaf_clk_core_group_72 within the 30 um reach, and the leaf move does not check the slew of the net it lands on. The hold miss is a scan link into a header port register whose clock the pass moved later, which its repair had left at +10.1 ps on estimates. The early payload.main_register.slice[6] registers were left by the pass's 40-move limit (FLW-0984), and its taps step, on estimates, found no early register beyond the aim to delay. A fourth pass on d2_eco3's extracted parasitics, with the slew of each leaf checked after the moves, is the next step and was not run. d2_eco stays the A0 database of record.
+
+The B0 round on d2_eco3 (a trial)
+---------------------------------
+
+``ECO_ROUTE_GB=20 make eco FLOW_VARIANT=d2 ECO_FROM=d2_eco3 ECO_VARIANT=b0_eco3 ECO_ROUNDS=1 ECO_THREADS=6`` (commit c350b4f, 41 min 53 s with its detailed route, 29.4 GB) is the first B0 round that reads the SDC after the SPEF:
+
+::
+
+    timing before slow setup: worst -33.4 ps, total -368.9 ps
+    timing before fast hold: worst -6.4 ps, total -6.4 ps
+    timing repair slow setup: worst 11.8 ps, total 0.0 ps
+    timing repair fast hold: worst 10.1 ps, total 0.0 ps
+    eco: 21 cells placed, 43 nets to reroute
+    eco: 0 routing violations after the detailed route
+    eco_touched: 24 of 135453 A0 instances touched (0.018%), limit 4%
+
+SLVT share 3.6% of 135,448 cells. Its sign-off (``signoff run signoff/lugger_ise_b0.toml -D a0=d2_eco3 -D variant=b0_eco3 -D round=round1 -j 8 --out build/signoff/lugger_ise_b0_eco3``, not recorded) passed every slack item at every corner and mode, failing only on the pending row lugger_ise_b0:slack, which stands for b0/round1 on d2_eco:
+
+::
+
+    FAIL  slack        42 of 43 items passed, 997 s
+            fail pending/*: nothing fails under the pending row lugger_ise_b0:slack: remove the row
+
+In its timing tables the worst setup endpoint at SS is fetch.refill_data[117] from rd_rdata[117] at +12.1 ps, and wr3_awready into the gate clone that missed by 19.4 ps on d2_eco is met; hold is +17.7, +13.1 and +8.8 ps at SS, TT and FF. So a B0 round whose port budgets count from sign-off's reference meets setup at 1000 ps on this database, from -33.4 ps before its repair. Its clocks check is bound to fail on the frozen tree, whose port skew on d2_eco3 is 60.9 ps at SS and 50.2 ps at TT against B0's 50.0 ps.
