@@ -7,7 +7,7 @@ patience = 4
 # A0 is the routed variant that the rounds start from, and round names the
 # round whose outputs are judged
 [vars]
-a0 = "d1_eco"
+a0 = "d2_eco"
 variant = "b0"
 round = "round1"
 
