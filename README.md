@@ -9,7 +9,7 @@ The design is **not signed off**, and release 1.0 has not been made: no `make si
 - A0, `signoff run signoff/lugger_ise.toml -D variant=d2_eco`: `SIGNOFF FAIL lugger_ise (not signed off): 24 passed; failed: routing, slack, electrical; open: clocks`. Routing, slack and electrical pass every item and failed only on their pending rows, which matched nothing and are removed; setup is met at every corner (+0.2 ps at SS), hold too (+2.6 ps at FF), with no router violation, no slew pin over its limit and 2.530% of static drop on VDD. What is left is clk_core's port skew, 62.2 ps at SS against 52.1 (35 of 3,458 port registers over), the latest being the first flop of scan chain 17 (runs/excerpts/d2_eco_signoff.txt, `runs/signoff.csv`).
 - B0, `signoff run signoff/lugger_ise_b0.toml -D a0=d2_eco -D round=round1`: `SIGNOFF FAIL lugger_ise_b0 (not signed off): 27 passed; failed: slack; open: clocks`. Hold, data slew, routing (no violation), power (216.2 mW), static drop (2.616% on VDD) and the frozen-database checks pass, and the round touched 0.028% of the instances. Setup misses by 19.4 ps at SS on 3 endpoints, all wr3_awready into a clock gate's enable, which the round timed at +10.8 ps (below), and clk_core's port skew of the frozen tree is over the B0 limit of 50.0 ps at every corner (runs/excerpts/b0_d2_eco_signoff.txt).
 
-Two causes were found on these databases after they were made, and the scripts are corrected, but no database of record has been made with the corrections yet: d2_eco and b0/round1 rebuild from a checkout of `5d8a4e1`. The finishing passes' port-register trace left the scan ports out, so they never saw the scan-chain heads and tails that sign-off counts (commit `565ac92`). And every ECO round read its SDC before the SPEF, so its port budgets counted from a register that arrived about 33 ps earlier than sign-off's reference, and it timed the port paths optimistically (commit `c350b4f`). B0's setup miss is of the second kind. A third A0 pass with both corrections (d2_eco3, a trial outside `make signoff`'s two passes) brought clk_core's port skew within the limit at TT and FF (60.9 ps at SS) but left one hold miss of 6.4 ps at FF and three clock pins over the slew limit, and the B0 round on it met setup at every corner at 1000 ps (runs/d2.rst). Neither trial is a database of record.
+Two causes were found on these databases after they were made, and the scripts are corrected, but no database of record has been made with the corrections yet. d2_eco and b0/round1 were made by the commits named above, each stage from the previous one's database (a clean `make signoff` at `56af4b1` or later would also place the SRAM clock buffers in the first pass, which run d2's first pass at `99cd10a` did not). The finishing passes' port-register trace left the scan ports out, so they never saw the scan-chain heads and tails that sign-off counts (commit `565ac92`). And every ECO round read its SDC before the SPEF, so its port budgets counted from a register that arrived about 33 ps earlier than sign-off's reference, and it timed the port paths optimistically (commit `c350b4f`). B0's setup miss is of the second kind. A third A0 pass with both corrections (d2_eco3, a trial outside `make signoff`'s two passes) brought clk_core's port skew within the limit at TT and FF (60.9 ps at SS) but left one hold miss of 6.4 ps at FF and three clock pins over the slew limit, and the B0 round on it met setup at every corner at 1000 ps (runs/d2.rst). Neither trial is a database of record.
 
 What keeps each level from SIGNOFF PASS (the rows of `signoff/pending`): at A0, clk_core's port skew (62.2 ps at SS, 57.2 at TT, 53.2 at FF, against 52.1); at B0, setup at SS (-19.4 ps, 3 endpoints) and clk_core's port skew (62.2 ps at SS against 50.0, 261 of 3,458 over). Equivalence, RTL correspondence, the gate-level bench, drc, lvs, crossings, routing, ir, power and the frozen-database checks pass at both levels.
 
