@@ -407,4 +407,14 @@ SLVT share 3.6% of 135,448 cells. Its sign-off (``signoff run signoff/lugger_ise
     FAIL  slack        42 of 43 items passed, 997 s
             fail pending/*: nothing fails under the pending row lugger_ise_b0:slack: remove the row
 
-In its timing tables the worst setup endpoint at SS is fetch.refill_data[117] from rd_rdata[117] at +12.1 ps, and wr3_awready into the gate clone that missed by 19.4 ps on d2_eco is met; hold is +17.7, +13.1 and +8.8 ps at SS, TT and FF. So a B0 round whose port budgets count from sign-off's reference meets setup at 1000 ps on this database, from -33.4 ps before its repair. Its clocks check is bound to fail on the frozen tree, whose port skew on d2_eco3 is 60.9 ps at SS and 50.2 ps at TT against B0's 50.0 ps.
+In its timing tables the worst setup endpoint at SS is fetch.refill_data[117] from rd_rdata[117] at +12.1 ps, and wr3_awready into the gate clone that missed by 19.4 ps on d2_eco is met; hold is +17.7, +13.1 and +8.8 ps at SS, TT and FF. So a B0 round whose port budgets count from sign-off's reference meets setup at 1000 ps on this database, from -33.4 ps before its repair. The run ended
+
+::
+
+    SIGNOFF FAIL lugger_ise_b0 (not signed off): 27 passed; failed: slack, record; open: clocks; not applicable: antenna, rebuilt, levels, faults
+            fail port_skew/func/SS/clk_core: 0.060863 ns (at most 0.05), payload.main_register.slice[6].value[7]$_DFF_P_/CLK at 0.3116, mean 0.3725; 293 of 3458 port registers over
+            fail port_skew/func/TT/clk_core: 0.050189 ns (at most 0.05), header.port_data[58]$_DFF_P_/CLK at 0.3296, mean 0.2794; 1 of 3458 port registers over
+            fail slew/func/TT: 88.211 ps (at most 60), csr.counters[5].event_count[0]$_SDFF_PN0_/CLK; 3 of 24702 pins over
+            fail setup_slack_ns: 0.012055, recorded as -0.019353 (within 0.02)
+
+with the clocks of d2_eco3's frozen tree and a record check that compares with b0/round1's recorded figures, since this trial was not recorded.

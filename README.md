@@ -66,7 +66,7 @@ Other targets: `make model` runs the two Murphi models of the ordering protocol 
 
 `make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run d2 took about 3 hours at NUM_CORES=12, with the clock tree 24 minutes, the global-route stage with its repair 84 and detailed route 48), the two A0 finishing passes on the routed database (`make a0-eco`, variant `c1_eco`; on run d2 the first pass took 78 minutes with its retries and the second 38, and each then needed a route from a fresh session of 21 to 27 minutes, which the recipe now runs by itself; the two passes have not yet run end to end in one call), the A0 sign-off with `--record` (about 90 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; about 45 minutes at ECO_THREADS=6 with its route, 25 to 29 GB) with its instance count, the B0 sign-off with `--record` (about 90 minutes at 6 cores) and B0's SLVT share: about 8 hours in all. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit. A round stops before its detailed route unless 25 GB are free (ECO_ROUTE_GB); `make eco-route-again ECO_DIR=...` then routes it from a fresh session.
 
-`make views` writes the integration views of A0 (`build/views/a0`) and B0 (`build/views/b0`): GDS, abstract LEF, a Liberty view for each of the slow, typical and fast corners, each in a session of its own, netlist, SPEF and the SDC of each mode, without the SDC's port driver (17 min 46 s for both levels on d1_eco and b0/round1). `make integration-tables` gives the clock arrival and port slack tables of doc/integration.rst from a sign-off run. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics.
+`make views` writes the integration views of A0 (`build/views/a0`) and B0 (`build/views/b0`): GDS, abstract LEF, a Liberty view for each of the slow, typical and fast corners, each in a session of its own, netlist, SPEF and the SDC of each mode, without the SDC's port driver (20 min 36 s for both levels on d2_eco and b0/round1 on it). `make integration-tables` gives the clock arrival and port slack tables of doc/integration.rst from a sign-off run. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics.
 
 ## Tools
 
