@@ -175,6 +175,10 @@ A0_VARIANT = $(FLOW_VARIANT)_eco
 A0_RESULTS = build/flow/results/asap7/lugger_ise/$(A0_VARIANT)
 A0_PASS1 = $(A0_RESULTS)/pass1
 A0_FINISH_FROM ?= $(A0_PASS1)
+A0_FINISH_OUT ?= $(A0_RESULTS)
+# passes in all: the first, then finishing passes, each on the previous
+# pass's routed database and its extracted parasitics
+A0_PASSES ?= 4
 A0_HOLD_PERCENT = 4
 A0_FINISH_CLOCK ?= 1
 .PHONY: a0-eco a0-finish
@@ -187,20 +191,24 @@ a0-eco:
 	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log; \
 	  $(call route_again_on_access,$(A0_PASS1),$(NUM_CORES)); }
 	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log
-	$(MAKE) --no-print-directory a0-finish
+	from=$(A0_PASS1); for pass in $$(seq 2 $(A0_PASSES)); do \
+	  out=$(A0_RESULTS)/pass$$pass; [ $$pass -eq $(A0_PASSES) ] && out=$(A0_RESULTS); \
+	  $(MAKE) --no-print-directory a0-finish A0_FINISH_FROM=$$from A0_FINISH_OUT=$$out || exit 1; \
+	  from=$$out; \
+	done
 
 a0-finish:
-	mkdir -p $(A0_RESULTS)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_RESULTS)/
-	ECO_ODB=$(A0_FINISH_FROM)/6_final.odb ECO_SPEF=$(A0_FINISH_FROM)/6_final.spef ECO_OUT=$(A0_RESULTS) \
+	mkdir -p $(A0_FINISH_OUT)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_FINISH_OUT)/
+	ECO_ODB=$(A0_FINISH_FROM)/6_final.odb ECO_SPEF=$(A0_FINISH_FROM)/6_final.spef ECO_OUT=$(A0_FINISH_OUT) \
 	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=10 \
 	  ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) ECO_CLOCK_PORTS=$(A0_FINISH_CLOCK) ECO_CLOCK_TAPS=$(A0_FINISH_CLOCK) \
-	  ECO_TAP_LIMIT=64 ECO_SUPPLY_PLACE=1 \
+	  ECO_CLOCK_SHIFT=$(A0_FINISH_CLOCK) ECO_TAP_LIMIT=64 ECO_SUPPLY_PLACE=1 \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
-	  > $(A0_RESULTS)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_RESULTS)/round.log; \
-	  $(call route_again_on_access,$(A0_RESULTS),$(NUM_CORES)); }
-	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_RESULTS)/round.log
-	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_RESULTS)
+	  > $(A0_FINISH_OUT)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_FINISH_OUT)/round.log; \
+	  $(call route_again_on_access,$(A0_FINISH_OUT),$(NUM_CORES)); }
+	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_FINISH_OUT)/round.log
+	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_FINISH_OUT)
 
 # clock arrival at port registers and macro clock pins against the mean of
 # each clock's registers, at both corners of the routed block

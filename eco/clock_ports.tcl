@@ -21,6 +21,12 @@ set reach [expr {([info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) :
 # a shared one went to 40 clk_core registers and left clk_fabric's three.
 set leaf_fanout [expr {[info exists ::env(ECO_PORT_FANOUT)] ? $::env(ECO_PORT_FANOUT) : 2}]
 set move_limit [expr {[info exists ::env(ECO_PORT_MOVES)] ? $::env(ECO_PORT_MOVES) : 40}]
+# a register moves only to a leaf whose driver is within this many um of it
+# (30.8 um is the 99th percentile of the register-to-leaf-driver distance in
+# run d2_eco3): d2_eco3's pass moved csr.counters[5].event_count[0] 55 um
+# from its new leaf's driver, and sign-off read 87.5 ps of clock-pin slew
+# on that leaf at TT, against 60
+set driver_reach [expr {([info exists ::env(ECO_PORT_DRIVER_REACH)] ? $::env(ECO_PORT_DRIVER_REACH) : 30) * $dbu}]
 set ::clock_port_nets {}
 
 proc is_register {inst} {
@@ -154,7 +160,55 @@ foreach inst [$block getInsts] {
   dict lappend leaf_regs $name $inst
 }
 
-# port-register means by clock port
+# every register's clock port, and each clock port's registers
+set register_port [dict create]
+set register_port_members [dict create]
+dict for {leaf members} $leaf_regs {
+  set source [dict get $source_of_leaf $leaf]
+  if {$source eq ""} continue
+  foreach inst $members {
+    dict set register_port [$inst getName] [lindex $source 0]
+    dict lappend register_port_members [lindex $source 0] $inst
+  }
+}
+
+# The mean clock arrival of all of a clock's registers at the slow corner,
+# in ps. Sign-off's clocks check counts the port registers' skew from this
+# mean, as the SDC's at_mean_arrival counts the port budgets from it; until
+# run d2_eco3 the finishing passes took the mean of the port registers
+# alone, which in d2_eco3's sign-off stood 14.2 ps before it at SS (358.3
+# against 372.5 ps), so that the passes left 287 port registers more than
+# 50 ps before sign-off's mean while reading them within their aim.
+proc register_mean {clock_port} {
+  if {![dict exists $::register_port_members $clock_port]} { return "" }
+  set sum 0.0
+  set count 0
+  foreach inst [dict get $::register_port_members $clock_port] {
+    set time [clock_arrival $inst]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# placement estimates for new and changed nets, the routed parasitics read
+# again for every other net
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} spef $::spef_files {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max -digits 1
+}
+
+# subtrees whose port registers are all early take a delay at their root
+if {[eco_step ECO_CLOCK_SHIFT]} {
+  source [file join [file dirname [info script]] clock_shift.tcl]
+  refresh_parasitics
+}
+
+# port registers by clock port
 set by_clock [dict create]
 dict for {name inst} $port_regs {
   set source [dict get $source_of_leaf [[[$inst findITerm CLK] getNet] getName]]
@@ -171,9 +225,8 @@ dict for {clock_port entries} $by_clock {
   set clock [get_clocks -quiet $clock_port]
   if {$clock eq ""} continue
   set period [expr {[get_property $clock period] * 1.0}]
-  set sum 0.0
-  foreach entry $entries { set sum [expr {$sum + [lindex $entry 1]}] }
-  set mean [expr {$sum / [llength $entries]}]
+  set mean [register_mean $clock_port]
+  if {$mean eq ""} continue
   set aim [expr {$aim_fraction * $period}]
   set outliers 0
   set moved 0
@@ -200,6 +253,10 @@ dict for {clock_port entries} $by_clock {
         }
       }
       if {!$near} continue
+      set leaf_driver [net_driver [[[lindex $members 0] findITerm CLK] getNet]]
+      if {$leaf_driver eq ""} continue
+      lassign [[$leaf_driver getInst] getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $driver_reach} continue
       if {![dict exists $leaf_time $leaf]} {
         set times {}
         foreach member [lrange $members 0 3] {

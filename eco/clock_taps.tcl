@@ -38,14 +38,6 @@ set chain_limit [expr {[info exists ::env(ECO_TAP_CHAIN)] ? $::env(ECO_TAP_CHAIN
 set tap_index 0
 set tag [file tail $round_out]
 
-proc refresh_parasitics {} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} spef $::spef_files {
-    read_spef -corner $corner $spef
-  }
-  report_worst_slack -max -digits 1
-}
-
 # a buffer at (x, y) fed from net "from", driving the clock pins "sinks"
 proc add_tap {from sinks x y} {
   set block [ord::get_db_block]
@@ -128,7 +120,9 @@ proc port_outliers {} {
       if {$time ne ""} { lappend times [list [lindex $entry 0] $time [lindex $entry 2]] }
     }
     if {![llength $times]} continue
-    set mean [expr {[tcl::mathop::+ {*}[lmap t $times {lindex $t 1}]] / [llength $times]}]
+    # the mean of all the clock's registers, as sign-off counts it
+    set mean [register_mean $clock_port]
+    if {$mean eq ""} continue
     set out {}
     foreach t $times {
       if {abs([lindex $t 1] - $mean) > $aim} { lappend out $t }
