@@ -148,44 +148,51 @@ signoff:
 	$(MAKE) -k own-checks FINAL_RESULTS=$(A0_RESULTS) GATE_ODB=$(A0_RESULTS)/6_final.odb SLVT_ODB=$(A0_RESULTS)/6_final.odb \
 	  FLOORPLAN_ODB=$(A0_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) eco ECO_FROM=$(A0_VARIANT) || status=1; \
-	signoff run signoff/lugger_ise_b0.toml -D a0=$(A0_VARIANT) -D round=round$(ECO_ROUNDS) -j $(NUM_CORES) \
+	signoff run signoff/lugger_ise_b0.toml -D a0=$(A0_VARIANT) -D variant=$(ECO_VARIANT) -D round=round$(ECO_ROUNDS) -j $(NUM_CORES) \
 	  --out build/signoff/lugger_ise_b0 --record || status=1; \
 	openroad -python -exit scripts/slvt_share.py $(ECO_RESULTS)/round$(ECO_ROUNDS)/6_final.odb 32 || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
-# The A0 finishing rounds, in two passes on the routed database. The first
-# (A0_PASS1) moves outlying port-register clock pins to nearby leaves or
-# gives them clock buffers of their own (eco/clock_taps.tcl), buffers clock
-# pins over the slew aim, and repairs design rules (eco/slew_fix.tcl on the
-# routed parasitics), setup and hold at the flow's 1000 ps, with the routed
-# parasitics; touched nets are routed again (eco/round.tcl). The second
-# (a0-finish) takes the clock steps and repairs design rules, setup and hold
-# again on the first pass's extracted parasitics, since the estimates that
-# the first pass places and repairs new nets on read long nets short: on run
-# d1_eco's extracted parasitics, 327 clk_core port registers stood beyond the
-# aim where that round's own estimate had left 261, and a trial of the
-# clock steps there (ECO_TRIAL, tap limit 64) took them to 48 with 49 taps,
-# the worst at 51.6 ps. Its database is the A0 that sign-off judges and that
-# the B0 rounds start from. A0_FINISH_CLOCK = 0 leaves the clock steps out.
-# Both passes move the SRAM clock buffers onto the grid's VDD straps
-# (eco/supply_place.tcl); the second finds them there.
+# The A0 finishing rounds, in passes on the routed database (eco/round.tcl).
+# Each pass delays early subtrees of the clock tree at their root
+# (eco/clock_shift.tcl), moves outlying port-register clock pins to nearby
+# leaves or gives them clock buffers of their own (eco/clock_ports.tcl,
+# eco/clock_taps.tcl), buffers clock pins over the slew aim, moves the SRAM
+# clock buffers onto the grid's VDD straps (eco/supply_place.tcl), and
+# repairs design rules (eco/slew_fix.tcl on the routed parasitics), setup
+# and hold at the flow's 1000 ps; touched nets are routed again. The first
+# pass (A0_PASS1) starts from the flow's routed database, and each later
+# pass (a0-finish) from the previous pass's database and extracted
+# parasitics, since the estimates that a pass places and repairs new nets
+# on read long nets short: on run d1_eco's extracted parasitics, 327
+# clk_core port registers stood beyond the aim where that round's own
+# estimate had left 261. The last pass's database is the A0 that sign-off
+# judges and that the B0 rounds start from. A0_FINISH_CLOCK = 0 leaves the
+# clock steps out of a0-finish.
 A0_VARIANT = $(FLOW_VARIANT)_eco
 A0_RESULTS = build/flow/results/asap7/lugger_ise/$(A0_VARIANT)
 A0_PASS1 = $(A0_RESULTS)/pass1
 A0_FINISH_FROM ?= $(A0_PASS1)
 A0_FINISH_OUT ?= $(A0_RESULTS)
 # passes in all: the first, then finishing passes, each on the previous
-# pass's routed database and its extracted parasitics
-A0_PASSES ?= 4
+# pass's routed database and its extracted parasitics. The passes after
+# A0_CLOCK_PASSES leave the clock tree as it is and repair design rules,
+# setup and hold alone, on parasitics extracted with the tree's last
+# changes routed: each clock step's new nets are placement estimates, and
+# d2_eco4, the fourth pass, missed hold at FF by 4.4 ps on 35 endpoints
+# where its own repair had left +10.0 ps.
+A0_PASSES ?= 5
+A0_CLOCK_PASSES ?= 4
 A0_HOLD_PERCENT = 4
 A0_FINISH_CLOCK ?= 1
 .PHONY: a0-eco a0-finish
 a0-eco:
 	rm -rf $(A0_RESULTS) && mkdir -p $(A0_PASS1)
 	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(A0_PASS1) \
-	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_TAPS=1 ECO_TAP_LIMIT=64 ECO_SUPPLY_PLACE=1 \
+	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_SHIFT=1 ECO_CLOCK_TAPS=1 ECO_TAP_LIMIT=64 \
+	  ECO_SUPPLY_PLACE=1 \
 	  ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=15 ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
 	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log; \
@@ -193,7 +200,8 @@ a0-eco:
 	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log
 	from=$(A0_PASS1); for pass in $$(seq 2 $(A0_PASSES)); do \
 	  out=$(A0_RESULTS)/pass$$pass; [ $$pass -eq $(A0_PASSES) ] && out=$(A0_RESULTS); \
-	  $(MAKE) --no-print-directory a0-finish A0_FINISH_FROM=$$from A0_FINISH_OUT=$$out || exit 1; \
+	  clock=1; [ $$pass -gt $(A0_CLOCK_PASSES) ] && clock=0; \
+	  $(MAKE) --no-print-directory a0-finish A0_FINISH_FROM=$$from A0_FINISH_OUT=$$out A0_FINISH_CLOCK=$$clock || exit 1; \
 	  from=$$out; \
 	done
 

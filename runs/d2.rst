@@ -418,3 +418,78 @@ In its timing tables the worst setup endpoint at SS is fetch.refill_data[117] fr
             fail setup_slack_ns: 0.012055, recorded as -0.019353 (within 0.02)
 
 with the clocks of d2_eco3's frozen tree and a record check that compares with b0/round1's recorded figures, since this trial was not recorded.
+
+The port registers' mean: a fourth A0 pass (d2_eco4)
+----------------------------------------------------
+
+Sign-off's clocks check counts each port register's skew from the mean clock arrival of all the clock's registers, the same mean that the SDC's at_mean_arrival picks its reference register by (sign-off's timing tables name it: lanes[3].element_lane.write_register.slice[3].value[19] at 372.5 ps at SS on d2_eco3, the mean of 22,892 clk_core registers). The finishing passes took the mean of the port registers alone. Read from the sink arrivals of d2_eco3's sign-off (timing/func/SS), the 3,458 clk_core port registers averaged 358.3 ps at SS, 14.2 ps before sign-off's mean, so the passes centred them on the wrong time: against their own mean they spanned -46.7 to +72.9 ps and looked late, against sign-off's -60.9 to +58.7 ps, with 287 more than 50 ps early. Nearly all of the early ones hang under one branch, clkbuf_3_5_0_clk_core, whose 2,662 registers arrived 62.6 to 5.3 ps before the mean (its 706 port registers 60.9 to 25.1 ps before it), with a few more leaves under clkbuf_3_4_0_clk_core. A whole subtree early by about the same time is a tree's imbalance, which a delay at its root mends, not a leaf move per register.
+
+The round's own timing at SS agrees with sign-off's about the mean to within 2.1 ps per register (standard deviation of the difference of deviations over the 22,892 clk_core registers, 1.7 ps over the port registers, on d2_eco3 with the flow's SPEF against sign-off's extraction), while it reads every arrival 7.7% longer (401.1 ps for 372.5), derates included; so its 45 ps aim is about 42 ps of sign-off's.
+
+Commit d8f5166 changes the clock steps of the finishing pass:
+
+- eco/clock_ports.tcl and eco/clock_taps.tcl count from the mean of all the clock's registers;
+- eco/clock_shift.tcl (new, ahead of the leaf moves) walks the tree from the port down and puts a BUFx2 ahead of each buffer or clock gate whose port registers are all early and would all stay within the aim once delayed, measuring the shift after each of its three passes;
+- a leaf move lands only on a leaf whose driver is within 30 um of the register (the 99th percentile of that distance on d2_eco3), after the move of d2_eco3 that put csr.counters[5].event_count[0] 55 um from its driver and its clock pin at 87.5 ps of slew;
+- make a0-eco runs A0_PASSES passes (4), each finishing pass on the previous one's routed database.
+
+A trial of these clock steps on d2_eco3 (ECO_TRIAL=1, no repair or route):
+
+::
+
+    [INFO FLW-1012] eco: clock shift pass 1: clk_core: 669 of 3458 port registers more than 45.0 ps before the mean 401.1 ps
+    [INFO FLW-1014] eco: clock shift: eco_shift_trial4_4 ahead of clkbuf_3_5_0_clk_core, 706 port registers from -66.4 to -25.9 ps about the mean
+    [INFO FLW-1015] eco: clock shift pass 1: clk_core: 4 buffers moved their subtrees by 11.4 ps on average at the slow corner (estimate)
+    [INFO FLW-1014] eco: clock shift: eco_shift_trial4_8 ahead of eco_shift_trial4_4, 706 port registers from -54.0 to -13.5 ps about the mean
+    [INFO FLW-1016] eco: clock shift: clk_core: 22 early and 6 late of 3458 port registers beyond 45.0 ps of the mean 405.9 ps after the shifts (estimate)
+    [INFO FLW-1017] eco: clock shift: 9 buffers added.
+    [INFO FLW-0983] eco: moved 5 port register clock pins.
+    [INFO FLW-0986] eco: 5 clock pins of clknet_2_0__leaf_clk_core_group_72 behind eco_clock_trial4_1 for slew
+    [INFO FLW-0991] eco: clk_core: 1 of 3458 port registers beyond 45.0 ps of the mean 405.9 ps after the taps, worst 50.5 ps (estimate)
+    timing clock_taps slow setup: worst -17.8 ps, total -88.7 ps
+
+The clock steps took 32 minutes of the trial, most of it in reading the SPEF again after each step.
+
+``make a0-finish FLOW_VARIANT=d2 A0_VARIANT=d2_eco4 A0_FINISH_FROM=build/flow/results/asap7/lugger_ise/d2_eco3 NUM_CORES=12`` at commit d8f5166 ran the same clock steps (the same lines as the trial), then repaired and routed in one session: 34 min 3 s in all, 33.8 GB at its peak, 14 clock buffers (9 shift buffers, 5 taps), 25 hold buffers, 176 cells placed and 347 nets routed again with no violation left.
+
+::
+
+    timing clock_taps slow setup: worst -17.8 ps, total -88.7 ps
+    timing clock_taps fast hold: worst -4.0 ps, total -42.3 ps
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    timing repair slow setup: worst 5.6 ps, total 0.0 ps
+    timing repair fast hold: worst 10.0 ps, total 0.0 ps
+    eco: 0 routing violations after the detailed route
+
+Its sign-off (``signoff run signoff/lugger_ise.toml -D variant=d2_eco4 -j 8 --out build/signoff/lugger_ise_d2_eco4``) was stopped after 28 minutes, once its slack check had failed, to free the machine for the fifth pass; the routing and clocks checks did not run, and nothing was recorded. The checks that ended passed, but for slack:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  rtl          6 of 6 items passed, 467 s
+    PASS  electrical   13 of 13 items passed, 1032 s
+    FAIL  slack        38 of 42 items passed, 1039 s
+            fail hold/func/TT: -0.001941 ns (at least 0), completion.compare[0].entry_register.slice[0].value[14]$_DFF_P_/QN to keys.result_base[57]$_DFF_P_/SI; 2 of 52658 endpoints miss, by 0.002618 ns i
+            fail hold/func/FF: -0.004396 ns (at least 0), lanes[0].element_lane.select_register.slice[4].value[14]$_SDFF_PP0_/QN to lanes[0].element_lane.address_register.slice[5].value[14]$_DFF_P_/D; 35 
+    PASS  drc          3 of 3 items passed, 1628 s
+    PASS  ir           2 of 2 items passed, 1669 s
+
+Setup at SS is +10.1 ps at 1041.6 ps (csr.counters[7].event_count[2] into csr.counters[7].value[18]). From the timing tables that the run wrote before it was stopped (the sink arrivals of timing/func/CORNER, with d2_eco3's port-register list, the logic being the same), clk_core's port registers span -48.2 to +48.7 ps about the mean at SS, -40.0 to +44.6 at TT and -37.9 to +41.4 at FF, none beyond 50.0 ps; the worst clock-pin slew at TT is 49.7 ps (channels[1].channel.track.memory/rclk). These are read from the tables, not the clocks check's verdict, which did not run.
+
+The 35 hold misses at FF are nearly all payload.main_register.slice[3] into the lanes' select registers, under the subtree that the shift buffers delayed: the pass had repaired them to +10.0 ps on its estimates, in which the parent nets of the new buffers keep their SPEF with the old pin (STA-1651) and the new nets are placement estimates.
+
+A fifth pass with the clock tree left alone (d2_eco5)
+-----------------------------------------------------
+
+``make a0-finish FLOW_VARIANT=d2 A0_VARIANT=d2_eco5 A0_FINISH_FROM=build/flow/results/asap7/lugger_ise/d2_eco4 A0_FINISH_CLOCK=0 NUM_CORES=7`` repairs design rules, setup and hold on d2_eco4's extracted parasitics, with the clock steps off, so that its repair times the tree as routed. A first start with the clock steps on was stopped at its repair: its shift step had put a buffer ahead of clkbuf_1_1_0_clk_core, half of the tree (2,271 port registers), which moved the mean by 11.4 ps and took setup at 1000 ps from -30.2 to -48.6 ps, for a tree that d2_eco4's tables already showed within the limits. make a0-eco now ends with such a pass (A0_PASSES = 5, clock steps in the first A0_CLOCK_PASSES = 4).
+
+::
+
+    timing before fast hold: worst -4.4 ps, total -62.9 ps
+    [INFO RSZ-0032] Inserted 27 hold buffers.
+    timing repair slow setup: worst 10.3 ps, total 0.0 ps
+    timing repair fast hold: worst 10.1 ps, total 0.0 ps
+    eco: 157 cells placed, 302 nets to reroute
+    eco: detailed route not run, 23 GB available and 25 GB needed
+
+The memory guard stopped its detailed route, since d2_eco4's sign-off was running beside it; it was routed from a fresh session (``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/d2_eco5 NUM_CORES=12``).
