@@ -233,8 +233,19 @@ if {[eco_step ECO_HOLD_CELLS]} {
 # Hold buffers load the nets that they join after the design-rule repair:
 # in run d1's finishing round one such net ended 6 ps over the 0.32 ns slew
 # limit at SS on four pins. The repair runs again on the changed netlist.
+# In the B0 round on d2_eco5 it stopped with RSZ-0074 (no global route to
+# build a net's tree from, on a net that a hold buffer had split): it then
+# runs again on placement estimates for the changed nets, the SPEF read
+# again for the rest, and a second stop ends the round.
 if {[eco_step ECO_DESIGN_RULES]} {
-  repair_design -slew_margin 10 -cap_margin 10
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    puts "eco: design-rule repair after hold stopped ($message); again on placement estimates"
+    estimate_parasitics -placement
+    foreach corner {slow fast} spef $spef_files {
+      read_spef -corner $corner $spef
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+  }
 }
 report_corners repair
 
