@@ -182,8 +182,9 @@ A0_FINISH_OUT ?= $(A0_RESULTS)
 # setup and hold alone, on parasitics extracted with the tree's last
 # changes routed: each clock step's new nets are placement estimates, and
 # d2_eco4, the fourth pass, missed hold at FF by 4.4 ps on 35 endpoints
-# where its own repair had left +10.0 ps.
-A0_PASSES ?= 5
+# where its own repair had left +10.0 ps. The fifth left one of them at
+# -4.2 ps, which a sixth mended (runs/d2.rst).
+A0_PASSES ?= 6
 A0_CLOCK_PASSES ?= 4
 A0_HOLD_PERCENT = 4
 A0_FINISH_CLOCK ?= 1

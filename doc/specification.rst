@@ -232,11 +232,14 @@ clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock p
    * - balance
      - on a global route of the tree, each gate whose registers arrive more than 20 ps from their clock's median at SS moves its clock pin: up its branch when late, onto a net of a nearby ungated group's subtree when early (clock gates only), onto a net that has a pin within 25 um and takes no other moved pin
      - placement parasitics see the straight distance only; a gate of a few registers has no subtree and is early
+   * - subtree delay
+     - on the routed database, walking each clock's tree from its port down, a buffer or clock gate whose port registers all arrive more than 4.5% of the period before the mean of all the clock's registers at SS, and would all stay within 4.5% of it once delayed, takes a BUFx2_ASAP7_75t_L ahead of its input, each addition measured, in up to three passes (eco/clock_shift.tcl)
+     - a whole subtree early by the same time is an imbalance of the tree, which a delay at its root mends: on d2_eco3, 2,662 registers under one branch arrived 5 to 63 ps before the mean at SS, and 287 of its port registers more than 50 ps before it
    * - port registers
-     - on the routed database, a port register more than 4.5% of the period from its clock's port-register mean at SS moves its clock pin to a leaf of the same clock and gate within 30 um whose registers arrive nearer the mean (at most two moved pins a leaf, 40 a round)
+     - on the routed database, a port register more than 4.5% of the period from the mean of all its clock's registers at SS moves its clock pin to a leaf of the same clock and gate within 30 um, whose driver is within 30 um of it, and whose registers arrive nearer the mean (at most two moved pins a leaf, 40 a round)
      - the port budgets allow 5% of the period; a small ungated group, as on clk_fabric, stands early
    * - clock taps
-     - in the same round, late port registers that no leaf within reach serves take a BUFx4f_ASAP7_75t_L near them (at most 12 registers each, 64 a clock a pass) fed from the tree net of the same clock and gate whose arrival plus about 22 ps comes nearest the mean (at most two taps a net); early port registers take such buffers in series on their own pin, one at a time and each measured, up to four; register clock pins over 58 ps at SS take one at their centre. The A0 round runs in two passes, the second on the first's extracted parasitics
+     - in the same round, late port registers that no leaf within reach serves take a BUFx4f_ASAP7_75t_L near them (at most 12 registers each, 64 a clock a pass) fed from the tree net of the same clock and gate whose arrival plus about 22 ps comes nearest the mean (at most two taps a net); early port registers take such buffers in series on their own pin, one at a time and each measured, up to four; register clock pins over 58 ps at SS take one at their centre. The A0 round runs in six passes, each on the previous pass's extracted parasitics; the last two leave the tree alone and repairs setup and hold on the tree as routed
      - the read-data registers of fetch sit in ungated groups whose subtrees end about 70 ps after the mean, with no earlier leaf within 30 um; clk_fabric's valid and reset-synchronizer registers hang on 110 um branch nets of its tree, early and at 74 to 107 ps of clock-pin transition at TT (run d1). A pass places its new clock nets on placement estimates: on run d1_eco's extracted parasitics 327 clk_core port registers stood beyond the aim where that round's estimate had left 261
    * - hold
      - repaired at global routing, on global-route parasitics
@@ -301,7 +304,7 @@ The static drop limit is 3% of the supply on each rail, with 3 mW for each faker
 Timing plan
 -----------
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation on cells and nets, 10% on the typical-only macros, setup uncertainty of 3% of each period and 10 ps of hold uncertainty. Port budgets are fractions of the port's clock period, counted from the mean clock arrival at the port registers, with a BUFx4 driver and a 4 fF load on every port.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation on cells and nets, 10% on the typical-only macros, setup uncertainty of 3% of each period and 10 ps of hold uncertainty. Port budgets are fractions of the port's clock period, counted from the mean clock arrival at all of the clock's registers (the SDC's reference pin is the register nearest that mean), with a BUFx4 driver and a 4 fF load on every port. The port registers are held within 5% of the period of that same mean at every corner.
 
 .. list-table::
    :header-rows: 1

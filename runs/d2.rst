@@ -493,3 +493,28 @@ A fifth pass with the clock tree left alone (d2_eco5)
     eco: detailed route not run, 23 GB available and 25 GB needed
 
 The memory guard stopped its detailed route, since d2_eco4's sign-off was running beside it; it was routed from a fresh session (``make eco-route-again ECO_DIR=build/flow/results/asap7/lugger_ise/d2_eco5 NUM_CORES=12``).
+
+``make eco-route-again`` routed d2_eco5 in 17 min 39 s at 12 threads (25.8 GB, 5 violations after the first iteration, 0 at the end). In a session on the routed d2_eco5 with its extracted parasitics, the worst hold at FF is still the worst endpoint of d2_eco4:
+
+::
+
+    timing before fast hold: worst -4.2 ps, total -4.2 ps
+    Endpoint: lanes[0].element_lane.address_register.slice[5].value[14]$_DFF_P_
+      -4.2   slack (VIOLATED)
+
+The fifth pass had not touched it (its cell _081484_ and nets are as in d2_eco4), though its own report after the hold repair read every endpoint at FF at +10.1 ps or more; a session that reads d2_eco5 as the round does and runs the same hold repair finds 5 endpoints under the 10 ps margin, this one among them, and mends it with one HB4xp67 (+51.8 ps). Why the fifth pass's repair passed it by was not found. d2_eco5's sign-off was started (``--out build/signoff/lugger_ise_d2_eco5``) and stopped after 17 minutes, its slack check not yet reached, to make room for a sixth pass; and the B0 round on d2_eco5 stopped in its design-rule repair after hold with RSZ-0074 (a net split by a hold buffer had no global route to build its tree from), which the round now meets by running that repair again on placement estimates (commit aa84962).
+
+A sixth pass (d2_eco6)
+----------------------
+
+``make a0-finish FLOW_VARIANT=d2 A0_VARIANT=d2_eco6 A0_FINISH_FROM=build/flow/results/asap7/lugger_ise/d2_eco5 A0_FINISH_CLOCK=0 NUM_CORES=12`` at commit aa84962:
+
+::
+
+    timing before fast hold: worst -4.2 ps, total -4.2 ps
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    eco: design-rule repair after hold stopped (RSZ-0074); again on placement estimates
+    timing repair slow setup: worst 10.3 ps, total 0.0 ps
+    timing repair fast hold: worst 8.8 ps, total 0.0 ps
+    eco: 4 cells placed, 8 nets to reroute
