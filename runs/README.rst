@@ -336,3 +336,25 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 0 (router)
      - not read
      - d2.rst
+   * - d2_eco4
+     - d8f5166 (fourth A0 pass on d2_eco3: port skew counted from the mean of all registers, 9 subtree delay buffers, 5 leaf moves, 5 clock buffers, 25 hold buffers; 12 threads, 34 min 3 s, 33.8 GB)
+     - GDS; sign-off stopped after 28 min (slack failed on hold; routing and clocks not run), not recorded
+     - -33.4 before; -17.8 after the clock steps; +5.6 after its repair; sign-off at 1041.6 ps: +10.1
+     - pass: extracted SPEF of d2_eco3 and placement estimates, 1000 ps; sign-off, extracted, 1041.6 ps
+     - 0 after repair; 0 at sign-off
+     - pass: FF +10.0 after repair; sign-off: SS +0.7, TT -1.9 (2 endpoints), FF -4.4 (35 endpoints)
+     - 
+     - 0 (router)
+     - not read
+     - d2.rst
+   * - d2_eco5
+     - 5ec0211 (fifth A0 pass on d2_eco4, clock steps off; 27 hold buffers; 7 threads, 7 min 25 s to its memory guard; routed from a fresh session, 12 threads, 17 min 39 s, 25.8 GB)
+     - GDS; sign-off stopped after 17 min, before its slack check, not recorded
+     - -30.2 before; +10.3 after its repair; +10.3 routed
+     - pass: extracted SPEF of d2_eco4 and placement estimates, 1000 ps; routed, flow SPEF, 1000 ps
+     - 0
+     - pass: FF +10.1 after repair; routed FF -4.2 (1 endpoint)
+     - 
+     - 0 (router)
+     - not read
+     - d2.rst
