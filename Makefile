@@ -285,6 +285,22 @@ test-integration-tables:
 	python3 scripts/integration_tables.py build/test-integration-tables > build/test-integration-tables.log 2>&1; test $$? -eq 1
 	grep -q "no timing table" build/test-integration-tables.log
 
+# a sign-off run's short excerpt for runs/excerpts: its verdict lines, and
+# the slack and clocks items of its report.json
+SIGNOFF_LOG ?= build/signoff.log
+EXCERPT_HEADER ?= sign-off run
+.PHONY: signoff-excerpt test-signoff-excerpt
+signoff-excerpt:
+	python3 scripts/signoff_excerpt.py $(SIGNOFF_LOG) $(SIGNOFF_OUT) "$(EXCERPT_HEADER)"
+
+# the script must fail on a folder without report.json
+test-signoff-excerpt:
+	mkdir -p build/test-signoff-excerpt
+	echo "SIGNOFF PASS x" > build/test-signoff-excerpt/signoff.log
+	python3 scripts/signoff_excerpt.py build/test-signoff-excerpt/signoff.log build/test-signoff-excerpt x \
+	  > build/test-signoff-excerpt.log 2>&1; test $$? -eq 1
+	grep -q "no report" build/test-signoff-excerpt.log
+
 # power source points of the sign-off configuration, from the placed straps
 .PHONY: power-sources test-power-sources
 power-sources:

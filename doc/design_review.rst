@@ -241,8 +241,8 @@ The clock distribution as built (flow/cts_pre.tcl, flow/cts_post.tcl, flow/clock
    * - CK-07
      - port registers within 5% of the period at every corner
      - Partly met: the finishing round moves outlying port registers to a nearby leaf of the same port and gate at the slow corner only, and had not run.
-     - Run in run d1's finishing round.
-     - run d1_eco: clk_fabric 87.0 ps at SS (3 registers, no later ungated leaf within reach); clk_core 70.6 ps (48 registers)
+     - Run in run d1's finishing round. Later: the finishing passes counted the skew from the port registers' own mean, 14.2 ps before sign-off's mean of all the clock's registers on d2_eco3, and now count from the latter and delay early subtrees at their root (eco/clock_shift.tcl, commit d8f5166).
+     - run d1_eco: clk_fabric 87.0 ps at SS (3 registers, no later ungated leaf within reach); clk_core 70.6 ps (48 registers). Run d2_eco6: clk_core within 48.7 ps at SS, 44.6 at TT and 41.4 at FF against 52.1 (sign-off's timing tables; the clocks check's verdict in runs/d2.rst)
    * - CK-08
      - clock-pin slew at most 60 ps at TT
      - Not met in run c6 (86 pins, worst 125.8 ps); the SRAM clock buffers were not yet measured.

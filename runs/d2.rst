@@ -518,3 +518,27 @@ A sixth pass (d2_eco6)
     timing repair slow setup: worst 10.3 ps, total 0.0 ps
     timing repair fast hold: worst 8.8 ps, total 0.0 ps
     eco: 4 cells placed, 8 nets to reroute
+    eco: 0 routing violations after the detailed route
+
+29 min 40 s in all, 31.3 GB at its peak (39 violations after the first iteration of the detailed route, 0 after the second). d2_eco6 is the A0 database of record: it was made pass by pass as this record gives, d2_eco/pass1 and d2_eco at commits 99cd10a and 56af4b1, d2_eco3 at c350b4f, d2_eco4 at d8f5166, d2_eco5 at 5ec0211 and d2_eco6 at aa84962. make a0-eco at 1db6ac5 or later runs the same six passes on one flow run with the current scripts (the clock steps in the first four, and the subtree delay in each of them), which no run has yet done end to end.
+
+A first sign-off of d2_eco6 (``signoff run signoff/lugger_ise.toml -D variant=d2_eco6 -j 8 --out build/signoff/lugger_ise_d2_eco6 --record``) was stopped after 21 minutes, its slack check passed, to start it again with the pending row lugger_ise:clocks removed: its timing tables read the port registers within the limit at every corner (the same spans as d2_eco4's, -48.2 to +48.7 ps at SS), and a row that matches no failure fails the run. Its --record output was not kept.
+
+The B0 round on d2_eco6
+-----------------------
+
+``ECO_ROUTE_GB=18 make eco FLOW_VARIANT=d2 ECO_FROM=d2_eco6 ECO_VARIANT=b0_eco6 ECO_ROUNDS=1 ECO_THREADS=6`` at commit 1db6ac5 (38 min 13 s, 29.9 GB, beside the A0 sign-off):
+
+::
+
+    timing before slow setup: worst 10.3 ps, total 0.0 ps
+    timing before fast hold: worst 8.8 ps, total 0.0 ps
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    eco: design-rule repair after hold stopped (RSZ-0074); again on placement estimates
+    eco: 0 cells placed, 0 nets to reroute
+    eco: 0 routing violations after the detailed route
+    timing after slow setup: worst 10.3 ps, total 0.0 ps
+    timing after fast hold: worst 8.9 ps, total 0.0 ps
+    eco_touched: 0 of 135778 A0 instances touched (0.000%), limit 4%
+
+The A0 passes repair setup against 1000 ps, so the round found setup met at 1000 ps on d2_eco6 and changed nothing; the one endpoint under its 10 ps hold margin (8.8 ps at FF) got no buffer. The round still routed the whole block again, with no net changed, and wrote its database, netlist, SPEF and GDS (b0_eco6/round1).
