@@ -242,21 +242,21 @@ The clock distribution as built (flow/cts_pre.tcl, flow/cts_post.tcl, flow/clock
      - port registers within 5% of the period at every corner
      - Partly met: the finishing round moves outlying port registers to a nearby leaf of the same port and gate at the slow corner only, and had not run.
      - Run in run d1's finishing round. Later: the finishing passes counted the skew from the port registers' own mean, 14.2 ps before sign-off's mean of all the clock's registers on d2_eco3, and now count from the latter and delay early subtrees at their root (eco/clock_shift.tcl, commit d8f5166).
-     - run d1_eco: clk_fabric 87.0 ps at SS (3 registers, no later ungated leaf within reach); clk_core 70.6 ps (48 registers). Run d2_eco6: clk_core within 48.7 ps at SS, 44.6 at TT and 41.4 at FF against 52.1 (sign-off's timing tables; the clocks check's verdict in runs/d2.rst)
+     - run d1_eco: clk_fabric 87.0 ps at SS (3 registers, no later ungated leaf within reach); clk_core 70.6 ps (48 registers). Run d2_eco6: clk_core within 48.7 ps at SS, 44.6 at TT and 41.4 at FF against 52.1; the sign-off clocks check passes (runs/d2.rst)
    * - CK-08
      - clock-pin slew at most 60 ps at TT
      - Not met in run c6 (86 pins, worst 125.8 ps); the SRAM clock buffers were not yet measured.
      - None beyond the SRAM buffers.
-     - run d1_eco: 12 pins over at TT, worst 107.2 ps (run c6: 86, 125.8 ps)
+     - run d1_eco: 12 pins over at TT, worst 107.2 ps (run c6: 86, 125.8 ps); run d2_eco6: 0 over, worst 49.5 ps
    * - CK-09
      - insertion about 350 ps at SS
      - Not met: every tree measured at global route has a median 38 to 46 ps above the aim.
      - None.
-     - run d1: median 387.8 ps at SS with global-route parasitics
+     - run d1: median 387.8 ps at SS with global-route parasitics; run d2_eco6: register mean 377.7 ps at SS at sign-off
    * - CK-10
      - hold buffers under about 5,000
      - Not met.
      - None.
-     - run d1: 10,661 after the global-route stage (ports 3,531, scan 3,268, SRAM 1,852, registers 2,008)
+     - run d1: 10,661 after the global-route stage (ports 3,531, scan 3,268, SRAM 1,852, registers 2,008); run d2 with its six A0 passes (d2_eco6): 7,574 inserted in all
 
 The reading also found the documents behind the flow: the specification still named the BUFx2 group buffer and hung the SRAM pins directly on a leaf, two errors shared message FLW 946, and the finishing round's clock step and run d1's record were not yet committed. The specification and the message numbers were corrected, and the files committed (commit de016ac).

@@ -72,12 +72,12 @@ Power
 
 The block's supply straps are on M8 (horizontal) and M9 (vertical), and its VDD and VSS are reached from the chip's grid on M9. The block's own static drop limit is 3% of the supply, so the chip's grid above it must leave room for that share within the chip's total drop budget, because the drops of the two levels add. The block's sign-off feeds each rail at bump sites 50 um apart, as points on the M9 straps under each pad.
 
-On the A0 database (run d2_eco, sign-off at TT on the bench's workload between its first and last payload beats), the block takes 209.7 mW, of which 130.5 mW is in the macros, whose power comes from their Liberty views only and is an estimate. Its static drop is 2.530% of the supply on VDD and 1.691% on VSS, so of a chip budget of 3% the block takes up to 2.530 points on VDD and leaves 0.47 points for the chip's grid and package above it. The worst VDD point is in channels[2]'s track memory macro, at (240.3, 196.1) um. The earlier worst point, at the SRAM clock buffer beside that macro, was removed by moving the SRAM clock buffers onto the core grid's M5 VDD straps (eco/supply_place.tcl). At B0 on d1_eco (b0/round1, the workload at 1,000 ps) the block takes 214.9 mW (134.0 mW in the macros) and drops 2.997% on VDD and 1.749% on VSS, which is the whole of a 3% chip budget on VDD, with its worst point at the SRAM clock buffer beside channels[2]'s track memory, so a chip that holds its total to 3% needs a budget of its own above the block or a block drop limit below the specification's. The A0 drop map is in runs/excerpts/d2_eco_ir_map.txt.
+On the A0 database (run d2_eco6, sign-off at TT on the bench's workload between its first and last payload beats), the block takes 209.9 mW, of which 130.5 mW is in the macros, whose power comes from their Liberty views only and is an estimate. Its static drop is 2.530% of the supply on VDD and 1.691% on VSS, so of a chip budget of 3% the block takes up to 2.530 points on VDD and leaves 0.47 points for the chip's grid and package above it. The worst VDD point is in channels[2]'s track memory macro, at (240.3, 196.1) um. An earlier worst point, at the SRAM clock buffer beside that macro, was removed by moving the SRAM clock buffers onto the core grid's M5 VDD straps (eco/supply_place.tcl). B0 (b0_eco6/round1) is the A0 database routed again with no cell changed, so its drop and the power of the workload at 1,000 ps are given in the README and runs/d2.rst. The A0 drop map is in runs/excerpts/d2_eco6_ir_map.txt.
 
 Clocks at the pins
 ------------------
 
-Each clock is built inside the block from its port, and the chip's tree balances to the block's insertion. The arrival at the registers' clock pins of the A0 database (run d2_eco), from the port, with the extracted parasitics (sign-off's timing tables, func mode; make integration-tables):
+Each clock is built inside the block from its port, and the chip's tree balances to the block's insertion. The arrival at the registers' clock pins of the A0 database (run d2_eco6), from the port, with the extracted parasitics (sign-off's timing tables, func mode; make integration-tables):
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +89,9 @@ Each clock is built inside the block from its port, and the chip's tree balances
      - FF min / median / max (ps)
    * - clk_core
      - 22,892
-     - 310.3 / 370.7 / 488.5
-     - 226.2 / 276.2 / 392.3
-     - 181.3 / 224.3 / 340.8
+     - 316.9 / 375.4 / 489.4
+     - 233.1 / 279.5 / 393.0
+     - 188.3 / 227.8 / 341.6
    * - clk_csr
      - 77
      - 75.7 / 77.8 / 79.2
@@ -99,16 +99,16 @@ Each clock is built inside the block from its port, and the chip's tree balances
      - 40.8 / 42.9 / 44.3
    * - clk_fabric
      - 1,733
-     - 199.7 / 236.6 / 258.6
+     - 199.7 / 236.6 / 258.7
      - 152.5 / 182.3 / 202.3
      - 122.7 / 153.4 / 172.4
 
-The ports' budgets (specification, Timing plan) count from the mean arrival at each clock's port registers, which sign-off gives as 372.2 ps at SS, 279.3 ps at TT and 229.6 ps at FF for clk_core, 236.4, 181.2 and 151.5 ps for clk_fabric, and 77.8, 54.9 and 42.9 ps for clk_csr. A top that clocks a neighbour at the block's mean arrival sees the budgets as written. The specification holds each clock's port registers within 5% of its period of that mean (52.1 ps for clk_core). Those of clk_fabric and clk_csr meet it, but of clk_core's 3,458 port registers, 35 are up to 62.2 ps late at SS, 5 are up to 57.2 ps late at TT and 2 are up to 53.2 ps late at FF. The sign-off clocks check reports this as open, and the port table below includes it. The latest at every corner is unpacker.window[1].block_register.slice[4].value[30], the first flop of scan chain 17, which is a port register only through its SI from scan_in[17].
+The ports' budgets (specification, Timing plan) count from the mean arrival at all of each clock's registers, which sign-off gives as 377.7 ps at SS, 283.1 ps at TT and 232.4 ps at FF for clk_core, 236.5, 181.2 and 151.5 ps for clk_fabric, and 77.8, 54.9 and 42.9 ps for clk_csr; the SDC's reference pin is the register nearest that mean. A top that clocks a neighbour at the block's mean arrival sees the budgets as written. The specification holds each clock's port registers within 5% of its period of that mean (52.1 ps for clk_core at A0, 50.0 ps at B0). All three clocks meet it at every corner: clk_core's 3,458 port registers stand within 48.7 ps at SS, 44.6 ps at TT and 41.4 ps at FF, the farthest being unpacker.window[2].block_register.slice[4].value[23], late; clk_fabric's within 29.3 ps and clk_csr's within 2.1 ps.
 
 Port timing
 -----------
 
-Each port's budget is a fraction of its clock's period outside the block: 40% for the header, payload, completion and pass-through, 50% for the masters and the register port, with a BUFx4 driver and a 4 fF load on every port in the block's SDC. The worst slack of the port paths inside the block, by interface, at each corner of the A0 sign-off (run d2_eco, 1041.6 ps), is the margin left to the block's side of each budget. Setup is met at every corner, with the least margin, +0.2 ps at SS, on wr3_awready into the enable of a clock-gate clone of channels[3].channel.aw_skid_register.slice[0]. Hold is met with +10.4 ps at SS, +5.1 ps at TT and +2.6 ps at FF, the worst paths being scan links inside the header, and every port meets hold at FF by at least 13.0 ps:
+Each port's budget is a fraction of its clock's period outside the block: 40% for the header, payload, completion and pass-through, 50% for the masters and the register port, with a BUFx4 driver and a 4 fF load on every port in the block's SDC. The worst slack of the port paths inside the block, by interface, at each corner of the A0 sign-off (run d2_eco6, 1041.6 ps), is the margin left to the block's side of each budget. Setup is met at every corner, with the least margin, +31.2 ps at SS, on wr1_wready into the enable of channels[1].channel.w_skid_register.slice[2]'s clock gate. Hold is met with +16.3 ps at SS, +11.2 ps at TT and +8.0 ps at FF (a scan link into payload.desc_entries[0] at SS and TT, and lanes[1]'s select register into its address register at FF), and every port meets hold at FF by at least 11.4 ps (wr2_wdata[56]):
 
 .. list-table::
    :header-rows: 1
@@ -122,146 +122,146 @@ Each port's budget is a fraction of its clock's period outside the block: 40% fo
      - hold FF (ps)
    * - cpl
      - input
-     - +39.3
-     - +140.1
-     - +190.9
-     - +94.9
-     - +66.6
+     - +40.7
+     - +104.0
+     - +187.7
+     - +64.2
+     - +41.4
    * - cpl
      - output
-     - +243.2
-     - +143.3
-     - +348.6
-     - +98.6
-     - +73.3
+     - +253.6
+     - +128.6
+     - +359.2
+     - +90.8
+     - +66.8
    * - csr
      - input
-     - +4435.6
+     - +4435.5
      - +88.9
      - +4513.0
      - +55.7
      - +35.6
    * - csr
      - output
-     - +4514.6
+     - +4514.8
      - +93.8
-     - +4573.3
+     - +4573.4
      - +61.7
      - +43.1
    * - hdr
      - input
-     - +93.3
-     - +116.3
-     - +267.9
-     - +61.3
-     - +30.1
+     - +92.4
+     - +114.8
+     - +264.6
+     - +63.2
+     - +32.5
    * - hdr
      - output
-     - +235.0
-     - +216.6
-     - +348.3
-     - +154.2
-     - +116.2
+     - +245.7
+     - +206.7
+     - +358.7
+     - +149.6
+     - +112.7
    * - pld
      - input
-     - +101.0
      - +98.6
-     - +265.3
-     - +66.8
-     - +45.9
+     - +70.1
+     - +260.9
+     - +43.8
+     - +28.9
    * - pld
      - output
-     - +186.8
-     - +264.6
-     - +313.5
-     - +178.1
-     - +127.0
+     - +197.5
+     - +288.4
+     - +324.0
+     - +198.0
+     - +141.9
    * - rd
      - input
-     - +30.3
-     - +115.7
-     - +196.3
-     - +63.9
-     - +35.3
+     - +34.8
+     - +124.6
+     - +196.6
+     - +67.3
+     - +37.7
    * - rd
      - output
-     - +94.0
-     - +115.1
-     - +185.2
-     - +83.3
-     - +64.6
+     - +104.7
+     - +105.1
+     - +195.6
+     - +78.2
+     - +60.8
    * - tx
      - input
      - +50.9
-     - +51.5
+     - +51.9
      - +139.4
-     - +41.1
+     - +41.4
      - +19.0
    * - tx
      - output
-     - +253.4
+     - +253.2
      - +86.9
-     - +339.9
+     - +339.8
      - +54.3
      - +34.1
    * - wr0
      - input
-     - +1.4
-     - +147.0
-     - +141.4
-     - +91.0
-     - +58.5
+     - +34.8
+     - +91.1
+     - +165.8
+     - +64.1
+     - +39.8
    * - wr0
      - output
-     - +85.4
-     - +92.5
-     - +191.4
-     - +63.2
-     - +47.4
+     - +96.3
+     - +83.7
+     - +202.0
+     - +59.8
+     - +45.1
    * - wr1
      - input
-     - +33.4
-     - +152.5
-     - +160.1
-     - +92.0
-     - +56.7
+     - +31.2
+     - +161.3
+     - +155.8
+     - +95.4
+     - +59.0
    * - wr1
      - output
-     - +94.8
-     - +69.1
-     - +209.8
-     - +40.2
-     - +25.0
+     - +105.6
+     - +60.3
+     - +220.3
+     - +36.8
+     - +22.7
    * - wr2
      - input
-     - +44.2
-     - +97.6
-     - +179.0
-     - +73.4
-     - +49.7
+     - +42.0
+     - +106.6
+     - +174.6
+     - +76.9
+     - +52.1
    * - wr2
      - output
-     - +69.3
-     - +60.4
-     - +192.2
-     - +29.4
-     - +13.0
+     - +80.0
+     - +52.8
+     - +202.7
+     - +26.9
+     - +11.4
    * - wr3
      - input
-     - +0.2
-     - +87.6
-     - +125.2
-     - +58.3
-     - +40.3
+     - +32.0
+     - +97.4
+     - +139.2
+     - +65.6
+     - +46.1
    * - wr3
      - output
-     - +67.4
-     - +57.4
-     - +184.7
-     - +29.6
-     - +14.9
+     - +78.1
+     - +48.6
+     - +195.1
+     - +26.2
+     - +12.6
 
-At B0 (1,000 ps) the same budgets keep their fractions. The figures of the B0 round on d1_eco are in its run record (runs/d1.rst).
+At B0 (1,000 ps) the same budgets keep their fractions. The B0 database (b0_eco6/round1, the A0 database routed again with no cell changed) signs off with setup at +11.6 ps at SS on the same wr1_wready path, +119.6 ps at TT and +177.6 ps at FF, and hold as at A0; its port registers stand within 48.7 ps of the mean at SS against B0's 50.0 (runs/excerpts/b0_eco6_signoff.txt). On the workload at 1,000 ps it takes 216.4 mW at TT (134.0 mW in the macros, an estimate) and drops 2.616% on VDD and 1.734% on VSS.
 
 Macro timing views
 ------------------
@@ -271,14 +271,14 @@ The kit's fakeram and fakeregfile macros have typical Liberty views only. Sign-o
 Views and rebuilding
 --------------------
 
-``make views`` writes, for A0 (``build/views/a0``) and B0 (``build/views/b0``): the GDS, an abstract LEF, a Liberty timing view for each of the slow, typical and fast corners, each written in a session of its own (with several corners loaded, the fast view gets the slow corner's clock-to-output), the final netlist, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner) and the SDC of the func and shift modes as read. The views are written without the SDC's port driver, since a Liberty view counts a driving cell into every arc. Both levels took 20 min 36 s on d2_eco and the B0 round on it, beside another sign-off run. The views are built, not committed.
+``make views`` writes, for A0 (``build/views/a0``) and B0 (``build/views/b0``): the GDS, an abstract LEF, a Liberty timing view for each of the slow, typical and fast corners, each written in a session of its own (with several corners loaded, the fast view gets the slow corner's clock-to-output), the final netlist, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner) and the SDC of the func and shift modes as read. The views are written without the SDC's port driver, since a Liberty view counts a driving cell into every arc. For the databases of record they were built with ``make views FLOW_VARIANT=d2 A0_VARIANT=d2_eco6 ECO_VARIANT=b0_eco6`` (@VIEWS_TIME@; both levels took 20 min 36 s on d2_eco and the B0 round on it). The views are built, not committed.
 
-A0 and B0 rebuild from a clean checkout with ``make signoff`` (the flow to GDS, the two A0 finishing passes, the A0 sign-off, the project's own checks, the B0 timing rounds and the B0 sign-off); ``make eco`` reruns the B0 rounds alone on an existing A0 database. The README gives the times of each stage.
+A0 and B0 rebuild from a clean checkout with ``make signoff`` (the flow to GDS, the six A0 finishing passes, the A0 sign-off, the project's own checks, the B0 timing rounds and the B0 sign-off); ``make eco`` reruns the B0 rounds alone on an existing A0 database. The README gives the times of each stage.
 
 Scan
 ----
 
-Scan is stitched inside the block by location. Each chain holds flip-flops of one clock domain only and at most 400 of them, so no lockup latch is needed. scan_in[i] and scan_out[i] are the ends of chain i. The chains of each domain are numbered from 0 in the order core, fabric, register port, and the chain count of each domain follows from its flop count. In run d2, on which d2_eco is built (the flow's scan report, build/flow/reports/asap7/lugger_ise/d2/scan_chains.txt):
+Scan is stitched inside the block by location. Each chain holds flip-flops of one clock domain only and at most 400 of them, so no lockup latch is needed. scan_in[i] and scan_out[i] are the ends of chain i. The chains of each domain are numbered from 0 in the order core, fabric, register port, and the chain count of each domain follows from its flop count. In run d2, on which d2_eco6 is built (the flow's scan report, build/flow/reports/asap7/lugger_ise/d2/scan_chains.txt):
 
 .. list-table::
    :header-rows: 1

@@ -358,3 +358,25 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 0 (router)
      - not read
      - d2.rst
+   * - d2_eco6
+     - aa84962 (sixth A0 pass on d2_eco5, clock steps off: 2 hold buffers, the design-rule repair after hold again on estimates after RSZ-0074; 12 threads, 29 min 40 s with its route, 31.3 GB)
+     - GDS; whole sign-off run at cf30b9c: SIGNOFF PASS, recorded; the A0 database
+     - -4.2 hold before (1 endpoint at FF); setup +10.3 after its repair at 1000 ps; sign-off at 1041.6 ps: +31.2
+     - pass: extracted SPEF of d2_eco5 and placement estimates, 1000 ps; sign-off, extracted, 1041.6 ps
+     - 0
+     - pass: FF +8.8 after repair; sign-off: SS +16.3, TT +11.2, FF +8.0
+     - 
+     - 0 (router and sign-off); drc and lvs met
+     - 20,519 (sign-off)
+     - d2.rst
+   * - b0_eco6/round1 (on d2_eco6)
+     - 1db6ac5 (B0 timing round on d2_eco6; 6 threads, 38 min 13 s, 29.9 GB; no instance touched)
+     - GDS; whole sign-off run with signoff/lugger_ise_b0.toml at cf30b9c: SIGNOFF PASS, recorded; the B0 database
+     - +10.3 before and after (nothing to repair); sign-off at 1000 ps: +11.6
+     - round: extracted SPEF of d2_eco6, 1000 ps; sign-off, extracted, 1000 ps
+     - 0
+     - round: FF +8.8; sign-off: SS +16.3, TT +11.2, FF +8.0
+     - 
+     - 0 (router and sign-off)
+     - 20,519 (sign-off)
+     - d2.rst

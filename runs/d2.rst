@@ -542,3 +542,60 @@ The B0 round on d2_eco6
     eco_touched: 0 of 135778 A0 instances touched (0.000%), limit 4%
 
 The A0 passes repair setup against 1000 ps, so the round found setup met at 1000 ps on d2_eco6 and changed nothing; the one endpoint under its 10 ps hold margin (8.8 ps at FF) got no buffer. The round still routed the whole block again, with no net changed, and wrote its database, netlist, SPEF and GDS (b0_eco6/round1).
+
+A0 sign-off of d2_eco6: SIGNOFF PASS
+------------------------------------
+
+``signoff run signoff/lugger_ise.toml -D variant=d2_eco6 -j 8 --out build/signoff/lugger_ise_d2_eco6 --record`` at commit cf30b9c (1 h 26 min, beside the B0 round and its sign-off; excerpt in runs/excerpts/d2_eco6_signoff.txt, drop map in runs/excerpts/d2_eco6_ir_map.txt, figures in runs/signoff.csv):
+
+::
+
+    PASS  slack        42 of 42 items passed, 1350 s
+    PASS  clocks       22 of 22 items passed, 5176 s
+    SIGNOFF PASS lugger_ise: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - d2_eco (the previous A0 database)
+     - d2_eco6
+   * - clk_core port skew, SS / TT / FF (at most 52.1 ps)
+     - 62.2 / 57.2 / 53.2 ps (35, 5, 2 over)
+     - 48.7 / 44.6 / 41.4 ps (0 over); the farthest unpacker.window[2].block_register.slice[4].value[23], late
+   * - clock-pin slew at TT
+     - 49.5 ps
+     - 49.5 ps (keys.way_valid[101][1])
+   * - setup at 1041.6 ps, SS / TT / FF
+     - +0.2 / +125.2 / +188.8 ps
+     - +31.2 / +139.2 / +188.8 ps; at SS wr1_wready into channels[1].channel.w_skid_register.slice[2]'s gate
+   * - hold, SS / TT / FF
+     - +10.4 / +5.1 / +2.6 ps
+     - +16.3 / +11.2 / +8.0 ps
+   * - clk_core register mean at SS / TT / FF
+     - 372.2 / 279.3 / 229.6 ps
+     - 377.7 / 283.1 / 232.4 ps
+   * - static drop VDD / VSS, power at TT
+     - 2.530% / 1.691%, 209.7 mW
+     - 2.530% / 1.691%, 209.9 mW
+   * - cells, wire, router violations
+     - 135,373, 1,544,970 um, 0
+     - 135,756, 1,546,512 um, 0
+
+The project's own checks on d2_eco6 (``make -k own-checks FLOW_VARIANT=d2 FINAL_RESULTS=... GATE_ODB=... SLVT_ODB=... FLOORPLAN_ODB=...`` with the d2_eco6 database): floorplan 0 failures (54.7% placed), SLVT 3.6% of 135,756 cells, scan shift PASS through all 64 chains (459 shift cycles), four-state reset PASS, and clock insertion 590 failures at SS and 561 at FF against its 30 ps window (1,201 and 1,099 on d2_eco), which stays a row of signoff/pending.
+
+B0 sign-off of b0_eco6/round1: SIGNOFF PASS
+-------------------------------------------
+
+``signoff run signoff/lugger_ise_b0.toml -D a0=d2_eco6 -D variant=b0_eco6 -D round=round1 -j 6 --out build/signoff/lugger_ise_b0_eco6 --record`` at commit cf30b9c, with the pending rows lugger_ise_b0:slack and lugger_ise_b0:clocks removed before it started (1 h 25 min beside the A0 sign-off; excerpt in runs/excerpts/b0_eco6_signoff.txt, figures in runs/signoff.csv):
+
+::
+
+    PASS  frozen       9 of 9 items passed, 608 s
+    PASS  slack        42 of 42 items passed, 1050 s
+    PASS  clocks       22 of 22 items passed, 4992 s
+    SIGNOFF PASS lugger_ise_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+At 1000 ps setup is +11.6 ps at SS (wr1_wready into channels[1].channel.w_skid_register.slice[2]'s gate, the A0 worst path), +119.6 ps at TT and +177.6 ps at FF; hold +16.3, +11.2 and +8.0 ps; clk_core's port registers within 48.7, 44.6 and 41.4 ps of the mean against 50.0 ps, 1.3 ps of margin at SS; clock-pin slew 49.5 ps at TT; no data pin over the slew or capacitance limit; 216.4 mW at TT on the workload at 1000 ps; static drop 2.616% on VDD and 1.734% on VSS; the frozen logic, clock tree, pins, pin order, outline and supply layers with 0 changes. B0's SLVT share is 3.6% of 135,756 cells (``openroad -python -exit scripts/slvt_share.py .../b0_eco6/round1/6_final.odb 32``).
+
+The B0 database is A0's, routed again: the A0 passes already repair setup against 1000 ps, so the round's timing at 1000 ps found nothing to mend, and the 4% budget of touched instances is unspent.

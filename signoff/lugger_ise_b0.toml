@@ -7,8 +7,8 @@ patience = 4
 # A0 is the routed variant that the rounds start from, and round names the
 # round whose outputs are judged
 [vars]
-a0 = "d2_eco"
-variant = "b0"
+a0 = "d2_eco6"
+variant = "b0_eco6"
 round = "round1"
 
 [files]
