@@ -63,7 +63,7 @@ Other targets: `make model` runs the two Murphi models of the ordering protocol 
 
 `make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run d2 took about 3 hours at NUM_CORES=12, with the clock tree 24 minutes, the global-route stage with its repair 84 and detailed route 48), the six A0 finishing passes on the routed database (`make a0-eco`, variant `c1_eco`; A0_PASSES = 6, the clock steps in the first A0_CLOCK_PASSES = 4; on run d2 a pass took 30 to 78 minutes with its route, and a pass whose router stops at a pin without access, or for want of memory, is routed again from a fresh session, 18 to 28 minutes; the six passes have not yet run end to end in one call), the A0 sign-off with `--record` (about 90 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; about 40 minutes at ECO_THREADS=6 with its route, 25 to 30 GB) with its instance count, the B0 sign-off with `--record` (about 90 minutes at 6 cores) and B0's SLVT share: about 10 hours in all. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit. A round stops before its detailed route unless 25 GB are free (ECO_ROUTE_GB); `make eco-route-again ECO_DIR=...` then routes it from a fresh session. `make signoff-excerpt SIGNOFF_LOG=... SIGNOFF_OUT=...` writes a sign-off run's short excerpt for runs/excerpts.
 
-`make views` writes the integration views of A0 (`build/views/a0`) and B0 (`build/views/b0`): GDS, abstract LEF, a Liberty view for each of the slow, typical and fast corners, each in a session of its own, netlist, SPEF and the SDC of each mode, without the SDC's port driver (20 min 36 s for both levels on d2_eco and b0/round1 on it). `make integration-tables` gives the clock arrival and port slack tables of doc/integration.rst from a sign-off run. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics.
+`make views` writes the integration views of A0 (`build/views/a0`) and B0 (`build/views/b0`): GDS, abstract LEF, a Liberty view for each of the slow, typical and fast corners, each in a session of its own, netlist, SPEF and the SDC of each mode, without the SDC's port driver (about 22 minutes for both levels on d2_eco6 and b0_eco6/round1, with `make views FLOW_VARIANT=d2 A0_VARIANT=d2_eco6 ECO_VARIANT=b0_eco6`). `make integration-tables` gives the clock arrival and port slack tables of doc/integration.rst from a sign-off run. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics.
 
 ## Tools
 
@@ -80,7 +80,7 @@ The project needs the machine's `signoff` command (the sign-off tool, which judg
 | `tb/`, `refmodel/`, `tests/` | testbench, Python reference model, generated cases and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow configuration and hook scripts (floorplan, macros, pins, power grid, scan, clock tree) |
-| `eco/` | the ECO round on a routed database: the A0 finishing passes (with their clock moves and taps and the SRAM clock buffers' placement on the supply straps) and the B0 timing rounds, the slew fix on routed parasitics, and the detailed route of a round run again from a fresh session |
+| `eco/` | the ECO round on a routed database: the A0 finishing passes (with their subtree delays, clock moves and taps, and the SRAM clock buffers' placement on the supply straps) and the B0 timing rounds, the slew fix on routed parasitics, and the detailed route of a round run again from a fresh session |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `scripts/` | the project's own checks: floorplan, SLVT share, clock insertion, gate-level scan shift and reset, power source points, ECO instance count; clock arrival bins, hold-buffer classes, IR map and integration tables |
+| `scripts/` | the project's own checks: floorplan, SLVT share, clock insertion, gate-level scan shift and reset, power source points, ECO instance count; clock arrival bins, hold-buffer classes, IR map, integration tables and sign-off excerpts |
 | `runs/` | table of runs and a record of each run that decided something |
