@@ -100,8 +100,8 @@ MUTANT_PROOF = MUTANT_DIR=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/mutant tes
 mutant-proofs:
 	mkdir -p $(FORMAL_DIR)
 	python3 tests/formal/make_mutant.py 22 $(FORMAL_DIR)
-	python3 tests/formal/make_mutant.py 92 $(FORMAL_DIR)
-	status=0; for task in m22 m92; do \
+	python3 tests/formal/make_mutant.py 91 $(FORMAL_DIR)
+	status=0; for task in m22 m91; do \
 	  $(MUTANT_PROOF) $$task > $(FORMAL_DIR)/$$task.log 2>&1 || status=1; \
 	  grep -E "summary: (Elapsed clock|failed assertion)|DONE" $(FORMAL_DIR)/$$task.log; \
 	done; exit $$status
@@ -188,9 +188,28 @@ A0_PASSES ?= 6
 A0_CLOCK_PASSES ?= 4
 A0_HOLD_PERCENT = 4
 A0_FINISH_CLOCK ?= 1
-.PHONY: a0-eco a0-finish
+# A pass that finished leaves pass.done in its folder, and a0-eco goes on
+# from the first pass without one, so a stopped make signoff resumes there.
+# The passes are started again from the first when the flow's database, the
+# ECO scripts or the pass settings differ from those recorded in inputs.md5.
+A0_INPUTS = $(A0_RESULTS)/inputs.md5
+.PHONY: a0-eco a0-first a0-finish
 a0-eco:
-	rm -rf $(A0_RESULTS) && mkdir -p $(A0_PASS1)
+	key=$$( { md5sum $(FLOW_RESULTS)/6_final.odb eco/*.tcl | cut -d' ' -f1; \
+	  echo $(A0_PASSES) $(A0_CLOCK_PASSES) $(A0_HOLD_PERCENT) $(NUM_CORES); } | md5sum | cut -d' ' -f1 ); \
+	if [ -f $(A0_INPUTS) ] && [ "$$(cat $(A0_INPUTS))" = "$$key" ]; then echo "a0-eco: resuming $(A0_RESULTS)"; \
+	else rm -rf $(A0_RESULTS) && mkdir -p $(A0_RESULTS) && echo $$key > $(A0_INPUTS); fi
+	[ -f $(A0_PASS1)/pass.done ] || $(MAKE) --no-print-directory a0-first
+	from=$(A0_PASS1); for pass in $$(seq 2 $(A0_PASSES)); do \
+	  out=$(A0_RESULTS)/pass$$pass; [ $$pass -eq $(A0_PASSES) ] && out=$(A0_RESULTS); \
+	  clock=1; [ $$pass -gt $(A0_CLOCK_PASSES) ] && clock=0; \
+	  [ -f $$out/pass.done ] || $(MAKE) --no-print-directory a0-finish A0_FINISH_FROM=$$from A0_FINISH_OUT=$$out \
+	    A0_FINISH_CLOCK=$$clock || exit 1; \
+	  from=$$out; \
+	done
+
+a0-first:
+	rm -rf $(A0_PASS1) && mkdir -p $(A0_PASS1)
 	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(A0_PASS1) \
 	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_CLOCK_PORTS=1 ECO_CLOCK_SHIFT=1 ECO_CLOCK_TAPS=1 ECO_TAP_LIMIT=64 \
 	  ECO_SUPPLY_PLACE=1 \
@@ -199,12 +218,7 @@ a0-eco:
 	  > $(A0_PASS1)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log; \
 	  $(call route_again_on_access,$(A0_PASS1),$(NUM_CORES)); }
 	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_PASS1)/round.log
-	from=$(A0_PASS1); for pass in $$(seq 2 $(A0_PASSES)); do \
-	  out=$(A0_RESULTS)/pass$$pass; [ $$pass -eq $(A0_PASSES) ] && out=$(A0_RESULTS); \
-	  clock=1; [ $$pass -gt $(A0_CLOCK_PASSES) ] && clock=0; \
-	  $(MAKE) --no-print-directory a0-finish A0_FINISH_FROM=$$from A0_FINISH_OUT=$$out A0_FINISH_CLOCK=$$clock || exit 1; \
-	  from=$$out; \
-	done
+	touch $(A0_PASS1)/pass.done
 
 a0-finish:
 	mkdir -p $(A0_FINISH_OUT)
@@ -218,6 +232,7 @@ a0-finish:
 	  $(call route_again_on_access,$(A0_FINISH_OUT),$(NUM_CORES)); }
 	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_FINISH_OUT)/round.log
 	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_FINISH_OUT)
+	touch $(A0_FINISH_OUT)/pass.done
 
 # clock arrival at port registers and macro clock pins against the mean of
 # each clock's registers, at both corners of the routed block
@@ -397,10 +412,15 @@ ECO_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 ECO_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 .PHONY: eco eco-gds eco-touched test-eco-touched
 
+# A round that finished on the same database and scripts (round.md5) is kept.
 eco:
 	odb=$(ECO_START)/6_final.odb; spef=$(ECO_START)/6_final.spef; \
 	for round in $$(seq $(ECO_ROUNDS)); do \
-	  out=$(ECO_RESULTS)/round$$round; mkdir -p $$out; \
+	  out=$(ECO_RESULTS)/round$$round; \
+	  key=$$( { md5sum $$odb eco/*.tcl | cut -d' ' -f1; echo $(ECO_PERIOD) $(ECO_THREADS); } | md5sum | cut -d' ' -f1 ); \
+	  if [ -f $$out/round.md5 ] && [ "$$(cat $$out/round.md5)" = "$$key" ]; then \
+	    echo "eco: keeping $$out"; odb=$$out/6_final.odb; spef=$$out/6_final.spef; continue; fi; \
+	  rm -rf $$out; mkdir -p $$out; \
 	  ECO_ODB=$$odb ECO_SPEF=$$spef ECO_OUT=$$out ECO_THREADS=$(ECO_THREADS) ECO_PERIOD=$(ECO_PERIOD) \
 	    ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
 	    > $$out/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(099|10)" $$out/round.log; \
@@ -408,6 +428,7 @@ eco:
 	  grep -E "^(eco|timing)|FLW-(099|10)" $$out/round.log; \
 	  $(MAKE) --no-print-directory eco-gds ECO_DIR=$$out || exit 1; \
 	  $(MAKE) --no-print-directory eco-touched ECO_ROUND_ODB=$$out/6_final.odb || exit 1; \
+	  echo $$key > $$out/round.md5; \
 	  odb=$$out/6_final.odb; spef=$$out/6_final.spef; \
 	done
 

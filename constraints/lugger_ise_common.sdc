@@ -88,9 +88,9 @@ if {$scan_controls_free} {
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk_fabric clk_csr}] [get_property [get_clocks clk_core] period]
   # no hold check on a static control into another clock domain
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_fabric clk_csr}]
-  # The flow repairs no setup on scan_en. Sign-off holds it low by case
-  # analysis in func mode and times it against the 10 ns shift clocks in
-  # shift mode, while its buffer tree is deeper than a core-cycle budget.
+  # The flow repairs no setup on scan_en, because its buffer tree is deeper
+  # than a core-cycle budget. Sign-off holds it low in func mode and leaves it
+  # free in shift mode, where its setup is timed against the 10 ns shift clocks.
   set_false_path -setup -from [get_ports scan_en]
 }
 

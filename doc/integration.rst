@@ -300,7 +300,7 @@ Scan is stitched inside the block by location. Each chain holds flip-flops of on
      - 73
      - 73
 
-SDFH scan flip-flops have only an inverted output, so a chain inverts data by the parity of its length, and the test program must allow for it. In shift mode scan_en and scan_mode are held at 1 and each clock runs at 10 ns from its own port; scan_mode holds every synchronized reset inactive and every memory disabled, and scan_en opens every clock gate. The shift of every chain is simulated at gate level on the routed netlist (make scan-shift).
+SDFH scan flip-flops have only an inverted output, so a chain inverts data by the parity of its length, and the test program must allow for it. In shift mode scan_mode is held at 1 and each clock runs at 10 ns from its own port. scan_mode holds every synchronized reset inactive and every memory disabled, and scan_en opens every clock gate. Sign-off times scan_en in shift mode as a clk_core input with an input delay of half the shift period, so the test program must change it no later than 5 ns after the clk_core edge that precedes the first shift or capture edge that it governs. The shift of every chain is simulated at gate level on the routed netlist (make scan-shift).
 
 Sign-off configuration
 ----------------------

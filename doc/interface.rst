@@ -92,7 +92,7 @@ The header port is a valid/ready stream on clk_core. A header is transferred on 
 
 A header is in error when size_code is 3, a reserved bit is set, count is greater than the MAX_COUNT register, or index_address is not a multiple of the index width (4 or 8 bytes). A header in error reads no index and no key. Its payload, if count is not 0, is discarded through the beat that carries tlast, and its completion reports the header error with every element dropped.
 
-hdr_ready is low while the DRAIN bit is set, while 64 puts are in flight, while a key invalidate is waiting for earlier headers to finish their key lookup, and in reset. Headers are accepted strictly in order, and each one starts a put.
+hdr_ready is low while the DRAIN bit is set, while 64 puts are in flight, while a key invalidate is waiting for earlier headers to finish their key lookup, while the index fetch or the key lookup cannot take the next header, and in reset. Headers are accepted strictly in order, and each one starts a put.
 
 Payload
 -------
@@ -203,7 +203,7 @@ The completion port is a valid/ready stream on clk_core. Completions leave in th
      - at least one element lay outside the region and was dropped
    * - 5
      - INDEX
-     - at least one element's index came from a block whose read returned an error response, and was dropped
+     - at least one element's index came from a block whose read returned an error response, and was dropped; such an element is not checked against the bound
    * - 6
      - WRITE
      - at least one write of the put was answered SLVERR or DECERR
@@ -211,7 +211,7 @@ The completion port is a valid/ready stream on clk_core. Completions leave in th
      - FRAMING
      - the payload's tlast did not match the count
 
-When several whole-put errors apply, only the first in the order HEADER, KEY_MISSING, PERMISSION, ALIGN is reported. BOUND, INDEX, WRITE and FRAMING can be reported together, and together with one whole-put error FRAMING can be set too. A dropped element is never written. A put's completion is offered only after every write of the put has been answered on its write master, and after every earlier put's completion has been accepted.
+When several whole-put errors apply, only the first in the order HEADER, KEY_MISSING, PERMISSION, ALIGN is reported. BOUND, INDEX, WRITE and FRAMING can be reported together. FRAMING can also be set together with KEY_MISSING, PERMISSION or ALIGN, but never with HEADER, because the payload of a header in error is discarded through tlast without a count. A dropped element is never written. A put's completion is offered only after every write of the put has been answered on its write master, and after every earlier put's completion has been accepted.
 
 Key table
 ---------
@@ -242,7 +242,7 @@ Each key names a region through a 16-byte entry in target memory at KEY_TABLE_BA
 
 A key at or above KEY_LIMIT is missing without a read. Element k of a put is in bound when index[k] * S + S is at most length, computed without overflow, so a 64-bit index of 2^32 or more with any nonzero S is out of bound. Its address is base + index[k] * S, and base must be a multiple of S.
 
-The key cache holds 256 entries (two ways of 128 sets, set = key[6:0]). An entry that is cached is used until it is invalidated through the register port or the core is reset. Software that changes a key-table entry must invalidate the key afterwards.
+The key cache holds 256 entries (two ways of 128 sets, set = key[6:0]). An entry that is cached is used until it is invalidated through the register port or the core is reset. An entry whose valid bit is 0 is not cached, so each lookup of its key reads the table again. Software that changes a key-table entry must invalidate the key afterwards.
 
 Ordering against target memory
 ------------------------------
@@ -312,9 +312,9 @@ The read master fetches index arrays and key-table entries on clk_core.
 
 The port has no ARBURST, ARLOCK, ARCACHE, ARPROT or ARQOS output. Every burst is INCR, and the interconnect's inputs for the others are tied to their AXI4 defaults (INCR, normal, 0011, 000, 0).
 
-Index arrays are read in bursts of up to 8 beats of 64 bytes, aligned to 64 bytes, that never cross a 4 KB boundary. IDs 0 to 31 are index bursts and IDs 32 to 35 are key-table reads. At most 32 index bursts and 4 key-table reads are outstanding. Responses with different IDs may return in any order and interleave at beat boundaries, as AXI4 allows. rd_rready is high whenever the block is out of reset, because the prefetch buffer reserves room for a burst before issuing it.
+Index arrays are read in bursts of up to 8 beats of 64 bytes, aligned to 64 bytes, that never cross a 4 KB boundary. A put's index bursts are issued in ascending address order, after those of every earlier put. IDs 0 to 31 are index bursts and IDs 32 to 35 are key-table reads. At most 32 index bursts and 4 key-table reads are outstanding. Responses with different IDs may return in any order and interleave at beat boundaries, as AXI4 allows. rd_rready is high whenever the block is out of reset, because the prefetch buffer reserves room for a burst before issuing it.
 
-An index read of count N with width W covers the bytes from index_address to index_address + N * W - 1, rounded out to 64-byte blocks. An index read can be issued as soon as the header is accepted, before the key lookup ends, and at most 16 KB of index data is held at once. A beat with an error response poisons its 64-byte block, and every element whose index lies in that block is dropped.
+An index read of count N with width W covers the bytes from index_address to index_address + N * W - 1, rounded out to 64-byte blocks. A put with count 0 reads no index. An index read can be issued as soon as the header is accepted, before the key lookup ends, and at most 16 KB of index data is held at once. A beat with an error response poisons its 64-byte block, and every element whose index lies in that block is dropped.
 
 AXI4 write masters
 ------------------
@@ -447,7 +447,7 @@ The register port is a four-phase request and acknowledge handshake on clk_csr. 
      - 32
      - read data, valid while csr_ack is high after a read
 
-The registers live in the core domain. An access is acknowledged only when the core is out of reset, so an access made while the core is in reset waits until the core reset has been released and then completes. A register-port reset alone abandons an access in progress and leaves every register unchanged. A core reset returns every register to its default but does not cut an acknowledge short.
+The registers live in the core domain. An access is acknowledged only when the core is out of reset, so an access made while the core is in reset waits until the core reset has been released and then completes. A register-port reset alone abandons an access in progress and leaves every register unchanged. A core reset returns every register to its default but does not cut an acknowledge short. Each reset reaches the core side of the handshake one clk_core edge after its assertion, so an access that the core performs at that edge is completed whole. A core reset then returns its register to the default, and after a register-port reset its write stands, although the host sees no acknowledge.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -466,7 +466,7 @@ The registers live in the core domain. An access is acknowledged only when the c
      - STATUS
      - RO
      - 1
-     - bit 0 IDLE: no put in flight, no read or write outstanding; bit 1 INVALIDATE_BUSY
+     - bit 0 IDLE: every accepted header's completion accepted and its put's reads issued and answered, no write outstanding; bit 1 INVALIDATE_BUSY
    * - 0x02
      - KEY_TABLE_LOW
      - RW
@@ -548,19 +548,21 @@ The registers live in the core domain. An access is acknowledged only when the c
      - 0
      - read responses SLVERR or DECERR, index and key-table reads together
 
-A read of an unlisted address returns 0, and a write to one is ignored. RC counters are 32 bits wide, saturate at 0xFFFFFFFF, and are cleared by any write. A read returns the counter's value at one core clock edge: an event counted in that same cycle appears in the next read. A write that clears a counter in the cycle of an event leaves the counter at the count of that cycle's events, so no event is lost.
+A read of an unlisted address returns 0, and a write to one is ignored. Bits that a register does not define read as 0, and writes to them are ignored. RC counters are 32 bits wide, saturate at 0xFFFFFFFF, and are cleared by any write, never by a read. A read returns the counter's value at one core clock edge: an event counted in that same cycle appears in the next read. A write that clears a counter in the cycle of an event leaves the counter at the count of that cycle's events, so no event is lost.
+
+A put with several whole-put errors counts only under the one that its completion reports. ERR_READ counts each read response as it arrives, which for a put with a whole-put error can be after its completion. The other counters count a put's events between the acceptance of its header and of its completion, so a core reset can leave counts of puts that it ends.
 
 A write to MAX_COUNT or KEY_LIMIT applies to headers accepted after the write is acknowledged. Headers accepted earlier keep the result of their own check.
 
 Drain and idle
 --------------
 
-Software stops the block before a core reset alone by setting DRAIN, which stops header acceptance, and then polling STATUS until IDLE reads 1. IDLE is 1 when every accepted header's completion has been accepted and no read or write is outstanding on any master. A header offered while DRAIN is set waits, and is accepted once DRAIN is cleared.
+Software stops the block before a core reset alone by setting DRAIN, which stops header acceptance, and then polling STATUS until IDLE reads 1. IDLE is 1 when every accepted header's completion has been accepted, every index and key-table read of those puts has been issued and answered, and no write is outstanding. A header offered while DRAIN is set waits, and is accepted once DRAIN is cleared.
 
 Key invalidate
 --------------
 
-A write to INVALIDATE removes the named key, or every key, from the key cache. It acts behind every header already accepted: those puts use the entry as it was read for them, and every header accepted after the write's acknowledge reads the key table again. A key-table read that is outstanding for an invalidated key is not installed in the cache when it returns. INVALIDATE_BUSY is set from the write until every put accepted before the write has completed, so that once it reads 0 no put writes with the old entry.
+A write to INVALIDATE removes from the key cache the key given by the last write to INVALIDATE_KEY before it, or every key. It acts behind every header already accepted: those puts use the entry as it was read for them, and every header accepted after the write's acknowledge reads the key table again. An INVALIDATE written while an earlier one still waits is merged with it into one invalidate of every key, unless both name the same key. A key-table read that is outstanding for an invalidated key is not installed in the cache when it returns. INVALIDATE_BUSY is set from the write until every put accepted before the write has completed, so that once it reads 0 no put writes with the old entry.
 
 Requests that meet on one address or resource
 ---------------------------------------------
@@ -575,11 +577,11 @@ Requests that meet on one address or resource
    * - writes to one address from two puts
      - the later put's bytes remain, because both writes use one master in put order
    * - key-table read outstanding and another lookup of the same key
-     - the second lookup waits for the read and uses its result; no second read is issued
+     - the second lookup waits for the read and uses its result; no second read is issued unless an invalidate that covers the key acts between them
    * - key-table read outstanding and a lookup of another key in the same set
      - a hit is served at once; a miss issues its own read, up to four reads outstanding
-   * - two reads for one set return and both ways are valid
-     - the least recently used way is replaced
+   * - two reads for one set return
+     - a refill fills an empty way of its set first; with both ways valid the least recently used way is replaced
    * - put context reuse
      - a context is reused only after its completion has been accepted; with 64 puts in flight headers wait
    * - several write responses for one put in one cycle

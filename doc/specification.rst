@@ -94,7 +94,7 @@ Four lanes of 16-byte elements retire 64 bytes a cycle, which is 491 Gb/s at 960
 
 When each group's elements go to four different channels, four elements retire every cycle. With uniformly random indices, a lockstep group without queues takes as long as its busiest channel, which gives 1.9 elements a cycle. With four-entry queues the expected rate is about 3.1 elements a cycle (50 bytes a cycle of 16-byte elements). The testbench's workload run measures the first case against a goal of 60 bytes a cycle, and its random-index run the second against a floor of 48 bytes a cycle.
 
-Each write master allows 32 outstanding writes, tracked in its FIFO. At one write a cycle on each channel, write responses that return within 32 cycles leave the rate unchanged, and a response latency L above that limits each channel to 32 / L writes a cycle.
+Each write master allows 32 outstanding writes, tracked in its FIFO. At one write a cycle on each channel, write responses that return within 29 cycles of their writes' handshakes leave the rate unchanged, and a latency L above that limits each channel to 32 / (L + 3) writes a cycle.
 
 Memories
 --------
@@ -129,7 +129,7 @@ Memories
 
 The prefetch buffer holds 16 KB. At the highest index rate (four 64-bit indices a cycle, 32 bytes a cycle) this is 512 cycles of payload, 0.53 us at 960 MHz, and 1.07 us with 32-bit indices. Keeping the whole buffer in flight needs 32 bursts of 512 bytes, which is why index bursts are up to eight 64-byte beats and 32 may be outstanding.
 
-The latency that the buffer covers depends on how far the headers run ahead of their payloads. A put takes ceil((first offset + count * W) / 64) blocks and at least one burst, so a put whose index array is under 512 bytes takes one burst. Up to min(256 / blocks, 32 / bursts, 64) puts can have their indices in flight together. The workload's puts (256 elements of 16 bytes, 32-bit indices) take 16 blocks and two bursts each, so 16 puts, or 1,024 payload cycles, cover a read latency of about 1 us. Puts of one beat take one block and one burst, so 32 puts, or 32 payload cycles, are in flight, and a read latency above 32 cycles then limits the rate of such puts to 32 beats for each read latency.
+The latency that the buffer covers depends on how far the headers run ahead of their payloads. A put with a count above 0 takes ceil((first offset + count * W) / 64) blocks and at least one burst, so a put whose index array is under 512 bytes takes one burst. Up to min(256 / blocks, 32 / bursts, 64) puts can have their indices in flight together. The workload's puts (256 elements of 16 bytes, 32-bit indices) take 16 blocks and two bursts each, so 16 puts, or 1,024 payload cycles, cover a read latency of about 1 us. Puts of one beat take one block and one burst, so 32 puts, or 32 payload cycles, are in flight, and a read latency above 32 cycles then limits the rate of such puts to 32 beats for each read latency.
 
 The fakeram and fakeregfile views have typical timing only, so their timing carries a 10% derate, and every figure that rests on them is an estimate.
 
@@ -167,7 +167,7 @@ Two Murphi models (``model/``, run by ``make model``) check the ordering protoco
 Key cache and invalidate
 ------------------------
 
-The key cache holds two ways of 128 sets, indexed by key[6:0]. Valid and LRU bits are flip-flops, cleared by the core reset, so no macro content survives a reset, a power-up or a scan shift. Up to four refills are outstanding. A hit is served while refills are outstanding, and a second miss on a key that is being refilled waits for that refill. An invalidate acts behind every header already accepted. It clears the matching valid bits and marks matching outstanding refills so that they are not installed when they return, and the STATUS register shows it busy until every put accepted before it has completed.
+The key cache holds two ways of 128 sets, indexed by key[6:0]. Valid and LRU bits are flip-flops, cleared by the core reset, so no macro content survives a reset, a power-up or a scan shift. Up to four refills are outstanding. A hit is served while refills are outstanding, and a second miss on a key that is being refilled waits for that refill, unless an invalidate that covers the key acts in between. An invalidate acts behind every header already accepted. It clears the matching valid bits and marks matching outstanding refills so that they are not installed when they return, and the STATUS register shows it busy until every put accepted before it has completed.
 
 The cache's flip-flops are reset from a registered copy of the core reset, which keeps the core reset's buffer tree out of the valid bits' update logic. The cache therefore enters and leaves reset one cycle after the other units. A header accepted in the first cycle after the release reaches the cache three cycles later, when the cache has been out of reset for two cycles, so the later release is not seen at the ports.
 
@@ -198,7 +198,7 @@ The three clocks are asynchronous to each other. Each has its own active-low res
 
 rst_core_n is the reset of everything on clk_core, the neighbours included. The header, payload and completion neighbours and the AXI interconnect port take the same reset, as AXI4 and AXI4-Stream require of ARESETn, so neither stream resumes in the middle of a put. A core reset ends every put in flight without a completion. Before a core reset alone, software sets DRAIN and waits for IDLE. The register handshake's core-side flip-flops are reset by rst_csr_n synchronized into clk_core, so a core reset never cuts an acknowledge short, and an access waits until the core is out of reset. A register-port reset alone abandons a half-done handshake and leaves the registers as they are. A fabric reset clears the pass-through's valid bits.
 
-There are two modes. In ``func`` scan_en and scan_mode are 0. In ``shift`` both are 1 and all three clocks run at 10 ns from their own ports. scan_mode holds every synchronized reset inactive and every macro's enables off, and scan_en opens every clock gate through its test enable. Chains hold at most 400 flip-flops and never mix clock domains, so no lockup latch is needed. The chain count of each domain is its flop count over 400, rounded up.
+There are two modes. In ``func`` scan_en and scan_mode are 0. In ``shift`` scan_mode is 1, scan_en is 1 while the chains shift and 0 for a capture, and all three clocks run at 10 ns from their own ports. Sign-off leaves scan_en free in ``shift``, so its paths into every domain are timed for setup and hold against the shift clocks. scan_mode holds every synchronized reset inactive and every macro's enables off, and scan_en opens every clock gate through its test enable. Chains hold at most 400 flip-flops and never mix clock domains, so no lockup latch is needed. The chain count of each domain is its flop count over 400, rounded up.
 
 Clock distribution
 ------------------

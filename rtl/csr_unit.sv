@@ -111,9 +111,18 @@ module csr_unit (
 
   assign access_start = request_sync & ~core_ack & ~access_pending;
 
-  // An access waits while the core is in reset and is performed in the first
-  // cycle after the release.
-  assign access_now = access_pending & reset_n & handshake_reset_n;
+  // Both resets fall at any time, so the access is started from copies
+  // registered on clk_core. The handshake flops and the register enables then
+  // see a reset only at an edge, and an access waits while the core is in reset.
+  logic access_core_reset_n;
+  logic access_handshake_reset_n;
+
+  always_ff @(posedge clk_core) begin
+    access_core_reset_n <= reset_n;
+    access_handshake_reset_n <= handshake_reset_n;
+  end
+
+  assign access_now = access_pending & access_core_reset_n & access_handshake_reset_n;
 
   always_ff @(posedge clk_core) begin
     if (!handshake_reset_n) begin

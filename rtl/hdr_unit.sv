@@ -150,11 +150,12 @@ module hdr_unit
   logic [CONTEXT_BITS:0]    in_flight;
   logic [CONTEXT_BITS:0]    in_flight_next;
   logic                     intake_pop;
+  logic                     intake_popped;
   logic                     invalidate_pending;
 
   // Every header from the pins to its intake holds one of the queue's slots
   // until the registered pop comes back, so the queue never overflows.
-  assign queue_used_next = queue_used + COUNT_BITS'(transfer) - COUNT_BITS'(header_write);
+  assign queue_used_next = queue_used + COUNT_BITS'(transfer) - COUNT_BITS'(intake_popped);
   assign in_flight_next = in_flight + (CONTEXT_BITS + 1)'(transfer) - (CONTEXT_BITS + 1)'(put_completed);
 
   always_ff @(posedge clk) begin
@@ -272,17 +273,21 @@ module hdr_unit
 
   assign intake_pop = head_valid && (!need_fetch || fetch_sent || fetch_ready) && (lookup_sent || lookup_ready);
 
+  // The tag and key are written as the lookup leaves, because a put that
+  // needs no index data can reach its completion before the header's intake.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fetch_sent <= 1'b0;
       lookup_sent <= 1'b0;
       intake_sequence <= '0;
+      intake_popped <= 1'b0;
       header_write <= 1'b0;
     end else begin
       fetch_sent <= !intake_pop && (fetch_sent || (fetch_valid && fetch_ready));
       lookup_sent <= !intake_pop && (lookup_sent || (lookup_valid && lookup_ready));
       intake_sequence <= intake_sequence + SEQUENCE_BITS'(intake_pop);
-      header_write <= intake_pop;
+      intake_popped <= intake_pop;
+      header_write <= lookup_valid && lookup_ready;
     end
     header_context <= intake_sequence[CONTEXT_BITS-1:0];
     header_key <= head.key;

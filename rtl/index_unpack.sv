@@ -62,6 +62,14 @@ module index_unpack
     return {shape_elements, shape_wide ? {shape_elements, 1'b0} : {1'b0, shape_elements}, shape_last, shape_last || group_room == left_in_beat};
   endfunction
 
+  // slots that can be passed at once: those left, up to the filled position
+  function automatic logic [8:0] ring_step(
+    input logic [13:0] slots_left,
+    input logic [8:0]  filled_ahead
+  );
+    return (slots_left < 14'(filled_ahead)) ? slots_left[8:0] : filled_ahead;
+  endfunction
+
   // puts that own ring slots, in header order
   logic [2:0]  put_write;
   logic [2:0]  put_read;
@@ -138,6 +146,7 @@ module index_unpack
   logic [3:0]  head_word;
   logic        head_drop;
   logic [8:0]  head_end;
+  logic [13:0] head_slots;
   logic        head_present;
 
   assign head_count = put_count[put_read[1:0]];
@@ -146,15 +155,14 @@ module index_unpack
   assign head_word = put_word[put_read[1:0]];
   assign head_drop = put_drop[put_read[1:0]];
   assign head_end = put_end[put_read[1:0]];
+  assign head_slots = put_slots[put_read[1:0]];
   assign head_present = put_read != put_write;
 
   logic        fetch_drop;
-  logic [8:0]  fetch_end;
   logic [13:0] fetch_slots;
   logic        fetch_present;
 
   assign fetch_drop = put_drop[put_fetch[1:0]];
-  assign fetch_end = put_end[put_fetch[1:0]];
   assign fetch_slots = put_slots[put_fetch[1:0]];
   assign fetch_present = put_fetch != put_write;
 
@@ -214,25 +222,62 @@ module index_unpack
   logic skip;
   logic pop;
 
+  // block fetch from the ring
+  logic        fetch_loaded;
+  logic        fetch_discard;
+  logic [13:0] fetch_left;
+  logic [8:0]  fetch_position;
+  logic [8:0]  fetch_step;
+  logic        fetch_on_head;
+  logic [1:0]  in_flight;
+  logic [1:0]  stale;
+  logic        fetch_filled;
+  logic        fetch_space;
+  logic        fetch_accept;
+  logic [1:0]  held;
+
+  // slots of a dropped or early-ended put still to be passed as they fill
+  logic [13:0] pass_left;
+  logic        passing;
+  logic [8:0]  pass_step;
+  logic        discard_rest;
+
+  assign passing = pass_left != 14'd0;
+  assign pass_step = ring_step(pass_left, ring_filled - free_position);
+
   assign take = index_take && loaded;
   assign put_done = take && index_take_last;
   assign early_end = put_done && !last;
-  assign load = !loaded && head_present && !head_drop;
+  assign load = !loaded && head_present && !head_drop && !passing;
   assign follow = put_done && following_present && !following_drop;
-  assign skip = !loaded && head_present && head_drop;
+  assign skip = !loaded && head_present && head_drop && !passing;
   assign pop = put_done || skip;
+
+  // An early end while the head's blocks are still being read leaves the rest
+  // of them to arrive, so both the free and the fetch positions pass them only
+  // as they fill.
+  assign discard_rest = early_end && fetch_on_head;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loaded <= 1'b0;
       free_position <= '0;
+      pass_left <= '0;
     end else begin
       if (load) begin
         loaded <= 1'b1;
       end else if (put_done) begin
         loaded <= follow;
       end
-      if (pop) begin
+      if (passing) begin
+        free_position <= free_position + pass_step;
+        pass_left <= pass_left - 14'(pass_step);
+      end else if (discard_rest) begin
+        free_position <= fetch_position + 9'(fetch_accept);
+        pass_left <= fetch_left - 14'(fetch_accept);
+      end else if (skip) begin
+        pass_left <= head_slots;
+      end else if (pop) begin
         free_position <= head_end;
       end else if (take && next_sum[4]) begin
         free_position <= free_position + 1'b1;
@@ -271,22 +316,17 @@ module index_unpack
     end
   end
 
-  // block fetch from the ring, in ring order, skipping dropped puts
-  logic        fetch_loaded;
-  logic [13:0] fetch_left;
-  logic [8:0]  fetch_position;
-  logic [1:0]  in_flight;
-  logic [1:0]  stale;
-  logic        fetch_filled;
-  logic        fetch_space;
-  logic        fetch_accept;
-  logic [1:0]  held;
+  // Block fetch from the ring, in ring order. The blocks of a dropped put, and
+  // those of a put ended early that were not yet read, are passed without a
+  // read as they fill, so that no position runs ahead of ring_filled.
 
   assign fetch_filled = (ring_filled - fetch_position - 9'd1) < 9'd256;
+  assign fetch_step = ring_step(fetch_left, ring_filled - fetch_position);
+  assign fetch_on_head = fetch_loaded && put_fetch == put_read && fetch_left != 14'd0;
   assign held = 2'(block_valid[0]) + 2'(block_valid[1]) + 2'(block_valid[2]);
   assign fetch_space = 3'(held) + 3'(in_flight) - 3'(stale) < 3'd3;
 
-  assign ring_read_valid = fetch_loaded && fetch_left != 14'd0 && fetch_filled && fetch_space;
+  assign ring_read_valid = fetch_loaded && !fetch_discard && fetch_left != 14'd0 && fetch_filled && fetch_space;
   assign ring_read_slot = fetch_position[7:0];
   assign fetch_accept = ring_read_valid && ring_read_ready;
 
@@ -297,6 +337,7 @@ module index_unpack
       put_fetch <= '0;
       allocate_position <= '0;
       fetch_loaded <= 1'b0;
+      fetch_discard <= 1'b0;
       fetch_left <= '0;
       fetch_position <= '0;
       in_flight <= '0;
@@ -318,21 +359,28 @@ module index_unpack
       end else if (ring_read_data_valid && stale != 2'd0) begin
         stale <= stale - 1'b1;
       end
-      if (pop && (early_end || put_fetch == put_read)) begin
+      if (discard_rest) begin
+        fetch_discard <= 1'b1;
+        if (fetch_accept) begin
+          fetch_left <= fetch_left - 1'b1;
+          fetch_position <= fetch_position + 1'b1;
+        end
+      end else if (put_done && (early_end || put_fetch == put_read)) begin
         put_fetch <= put_read + 1'b1;
         fetch_loaded <= 1'b0;
         fetch_position <= head_end;
       end else if (!fetch_loaded) begin
-        if (fetch_present && fetch_drop) begin
-          put_fetch <= put_fetch + 1'b1;
-          fetch_position <= fetch_end;
-        end else if (fetch_present) begin
+        if (fetch_present) begin
           fetch_loaded <= 1'b1;
+          fetch_discard <= fetch_drop;
           fetch_left <= fetch_slots;
         end
       end else if (fetch_left == 14'd0) begin
         put_fetch <= put_fetch + 1'b1;
         fetch_loaded <= 1'b0;
+      end else if (fetch_discard) begin
+        fetch_left <= fetch_left - 14'(fetch_step);
+        fetch_position <= fetch_position + fetch_step;
       end else if (fetch_accept) begin
         fetch_left <= fetch_left - 1'b1;
         fetch_position <= fetch_position + 1'b1;

@@ -1,7 +1,7 @@
 `ifdef MUTANT_22
   `define MUTANT_MODULE index_unpack_m22
-`elsif MUTANT_92
-  `define MUTANT_MODULE index_unpack_m92
+`elsif MUTANT_91
+  `define MUTANT_MODULE index_unpack_m91
 `elsif MUTANT_1
   `define MUTANT_MODULE index_unpack_m1
 `endif
@@ -121,8 +121,8 @@ module unpack_miter
 
   assign same_puts = &same_entry && `SAME(put_write) && `SAME(put_read) && `SAME(put_fetch)
     && `SAME(allocate_position);
-  assign same_fetch = `SAME(fetch_loaded) && `SAME(fetch_left) && `SAME(fetch_position)
-    && `SAME(in_flight) && `SAME(stale) && `SAME(free_position) && `SAME(ring_freed);
+  assign same_fetch = `SAME(fetch_loaded) && `SAME(fetch_discard) && `SAME(fetch_left) && `SAME(fetch_position)
+    && `SAME(in_flight) && `SAME(stale) && `SAME(free_position) && `SAME(pass_left) && `SAME(ring_freed);
   assign same_window = `SAME(block_valid) && `SAME(block[0]) && `SAME(block[1]) && `SAME(block[2]);
   assign same_group = `SAME(loaded) && `SAME(word) && `SAME(remaining) && `SAME(elements)
     && `SAME(need) && `SAME(fits) && `SAME(last);
@@ -190,7 +190,7 @@ module unpack_miter
   end
 `endif
 
-`ifdef MUTANT_92
+`ifdef MUTANT_91
   always_comb begin
     if (started) begin
       mutant_first_group: assert (!mutant.loaded || mutant.beat_group == '0);

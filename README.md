@@ -4,7 +4,9 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![routed layout of run d2_eco6 (the A0 database), signal wiring on M5 (green), M6 (orange) and M7 (cyan); drawn by flow/layout_image.py from its DEF](runs/images/routed.png)
 
-**A0 and B0 each reach SIGNOFF PASS on their databases of record.** Release 1.0 has not been made: no `make signoff` has yet run end to end from a clean checkout of one commit, and the databases below were made stage by stage, each pass by the commit named. The figures come from run d2 (the frozen RTL of `83af870` through the flow to GDS at commit `37ac773`, every stage at 12 threads), its six A0 finishing passes (runs/d2.rst: d2_eco/pass1 at `99cd10a`, d2_eco at `56af4b1`, d2_eco3 at `c350b4f`, d2_eco4 at `d8f5166`, d2_eco5 at `5ec0211`, d2_eco6 at `aa84962`; d2_eco6 is the A0 database), and the B0 timing round b0_eco6/round1 on d2_eco6 (commit `1db6ac5`):
+**The RTL at this commit is not signed off.** Three defects were mended after the layout below was made: the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, so its setup and hold are timed there. A layout of the mended RTL through every A0 pass and the B0 round, with its sign-off, has not yet finished; every layout and sign-off figure below comes from the RTL of `83af870`.
+
+**On the RTL of `83af870`, A0 and B0 each reach SIGNOFF PASS on their databases of record.** Release 1.0 has not been made: no `make signoff` has yet run end to end from a clean checkout of one commit, and the databases below were made stage by stage, each pass by the commit named. The figures come from run d2 (the frozen RTL of `83af870` through the flow to GDS at commit `37ac773`, every stage at 12 threads), its six A0 finishing passes (runs/d2.rst: d2_eco/pass1 at `99cd10a`, d2_eco at `56af4b1`, d2_eco3 at `c350b4f`, d2_eco4 at `d8f5166`, d2_eco5 at `5ec0211`, d2_eco6 at `aa84962`; d2_eco6 is the A0 database), and the B0 timing round b0_eco6/round1 on d2_eco6 (commit `1db6ac5`):
 
 - A0, `signoff run signoff/lugger_ise.toml -D variant=d2_eco6 --record` (at commit `cf30b9c`): `SIGNOFF PASS lugger_ise: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup +31.2 ps at SS, hold +8.0 ps at FF, clk_core's port registers within 48.7 ps of the mean at SS (limit 52.1), clock-pin slew 49.5 ps at TT, no router or drc violation, 2.530% of static drop on VDD (runs/excerpts/d2_eco6_signoff.txt, `runs/signoff.csv`).
 - B0, `signoff run signoff/lugger_ise_b0.toml -D a0=d2_eco6 -D variant=b0_eco6 -D round=round1 --record` (at commit `cf30b9c`): `SIGNOFF PASS lugger_ise_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Setup +11.6 ps at SS at 1000 ps, hold as A0's, clk_core's port registers within 48.7 ps of the mean at SS against B0's 50.0, the frozen-database checks (logic, clock tree, pins, pin order, outline, supply layers above M7) with 0 changes, 2.616% of static drop on VDD; the round touched no instance (runs/excerpts/b0_eco6_signoff.txt).
@@ -37,19 +39,19 @@ Each figure names its run. Run d2 is the frozen RTL of `83af870` through the flo
 | power | | 209.9 mW at TT on the bench workload, 130.5 mW of it in the macros (Liberty only, an estimate) | 216.4 mW at TT on the bench workload at 1000 ps, 134.0 mW of it in the macros (an estimate) |
 | static IR drop | 3% per rail | 2.530% (VDD), 1.691% (VSS); map in runs/excerpts/d2_eco6_ir_map.txt | 2.616% (VDD), 1.734% (VSS) |
 | RTL coverage | 90% of lines and branches | 99.68% of lines, 99.42% of branches | same RTL |
-| mutants | 85% of all, 70% in control | 28 of 30 (93%), 19 of 20 in control (95%); survivors 14, 22 and 92 listed below | same RTL |
+| mutants | 85% of all, 70% in control | 28 of 30 (93%), 19 of 20 in control (95%); survivors 14, 22 and 92 listed below (91 on the current RTL) | same RTL |
 | clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | 590 misses at SS, 561 at FF | unchanged |
 
 ## Status
 
-Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870`; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions, routed with no violation in run d2; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing passes (`make a0-eco`: subtree delays, port-register clock moves and taps, clock-pin slew buffers, the SRAM clock buffers onto the grid's VDD straps, design rules, setup and hold at 1000 ps, touched nets routed again, a route from a fresh session where the router stops at a pin without access, and two last passes with the tree left alone); A0 sign-off, SIGNOFF PASS on d2_eco6; the B0 timing round (`make eco`) and its instance count; B0 sign-off, SIGNOFF PASS on b0_eco6/round1; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on d2_eco6; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`, from d2_eco6's sign-off).
+Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870`; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 91 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions, routed with no violation in run d2; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing passes (`make a0-eco`: subtree delays, port-register clock moves and taps, clock-pin slew buffers, the SRAM clock buffers onto the grid's VDD straps, design rules, setup and hold at 1000 ps, touched nets routed again, a route from a fresh session where the router stops at a pin without access, and two last passes with the tree left alone); A0 sign-off, SIGNOFF PASS on d2_eco6; the B0 timing round (`make eco`) and its instance count; B0 sign-off, SIGNOFF PASS on b0_eco6/round1; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on d2_eco6; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`, from d2_eco6's sign-off).
 
 Open:
 - The own clock-insertion check (30 ps window, stricter than sign-off's 5%): 590 misses at SS and 561 at FF on d2_eco6 (from 1,201 and 1,099 on d2_eco), a row of `signoff/pending`. clk_core insertion is 377.7 ps at SS against the plan's aim of about 350, and 7,574 hold buffers against about 5,000.
 - Release 1.0: needs one `make signoff` from a clean checkout (about 10 hours with six A0 passes, below, longer than one working session on this machine); not run. `make a0-eco` at `1db6ac5` or later runs the six passes of the A0 database of record with the current scripts, where the record's passes ran with the scripts of their own commits.
 - The fifth pass's hold repair left one endpoint at -4.2 ps at FF that its own timing read at +10.1 ps or more, and the cause was not found; the sixth pass mended it (runs/d2.rst).
 - The design has about twice the requirements' estimate of 50,000 cells; the plan's corrected size is about 100,000 at NUM_LANES 4 (runs/first_placement.rst).
-- Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents no output reads back), 22 and 92 (index_unpack's group numbering, which four lanes never distinguish). `make mutant-proofs` proves 22 and 92 equivalent to index_unpack by k-induction (SymbiYosys, depth 6), under the assumptions written in tests/formal/mutant.sby: reset in the first cycle, scan_en low, no push while put_room is low, and the clock gate replaced by an enable flop. It covers index_unpack alone, and runs outside CI (about five minutes); `make test-mutant-proofs` shows the proof failing on mutant 1.
+- Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents no output reads back), 22 and 91 (index_unpack's group numbering, which four lanes never distinguish). `make mutant-proofs` proves 22 and 91 equivalent to the current index_unpack by k-induction (SymbiYosys, depth 6), under the assumptions written in tests/formal/mutant.sby: reset in the first cycle, scan_en low, no push while put_room is low, and the clock gate replaced by an enable flop. It covers index_unpack alone, and runs outside CI (about 16 minutes); `make test-mutant-proofs` shows the proof failing on mutant 1.
 
 ## Building and testing
 
