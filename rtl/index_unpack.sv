@@ -146,7 +146,6 @@ module index_unpack
   logic [3:0]  head_word;
   logic        head_drop;
   logic [8:0]  head_end;
-  logic [13:0] head_slots;
   logic        head_present;
 
   assign head_count = put_count[put_read[1:0]];
@@ -155,7 +154,6 @@ module index_unpack
   assign head_word = put_word[put_read[1:0]];
   assign head_drop = put_drop[put_read[1:0]];
   assign head_end = put_end[put_read[1:0]];
-  assign head_slots = put_slots[put_read[1:0]];
   assign head_present = put_read != put_write;
 
   logic        fetch_drop;
@@ -236,49 +234,49 @@ module index_unpack
   logic        fetch_accept;
   logic [1:0]  held;
 
-  // slots of a dropped or early-ended put still to be passed as they fill
-  logic [13:0] pass_left;
-  logic        passing;
-  logic [8:0]  pass_step;
-  logic        discard_rest;
-
-  assign passing = pass_left != 14'd0;
-  assign pass_step = ring_step(pass_left, ring_filled - free_position);
+  // A head that is dropped, or that was ended early while its blocks were
+  // still being read, stays at the head until the fetch side has passed all
+  // its slots as they fill. The free position follows the fetch side over
+  // them, so that the ring keeps filling and no position runs ahead of
+  // ring_filled.
+  logic discard_rest;
+  logic head_ended;
+  logic head_discard;
+  logic head_passed;
+  logic finish;
 
   assign take = index_take && loaded;
   assign put_done = take && index_take_last;
   assign early_end = put_done && !last;
-  assign load = !loaded && head_present && !head_drop && !passing;
-  assign follow = put_done && following_present && !following_drop;
-  assign skip = !loaded && head_present && head_drop && !passing;
-  assign pop = put_done || skip;
-
-  // An early end while the head's blocks are still being read leaves the rest
-  // of them to arrive, so both the free and the fetch positions pass them only
-  // as they fill.
   assign discard_rest = early_end && fetch_on_head;
+  assign finish = put_done && !discard_rest;
+  assign head_discard = !loaded && head_present && (head_drop || head_ended);
+  assign head_passed = put_fetch != put_read;
+  assign load = !loaded && head_present && !head_drop && !head_ended;
+  assign follow = finish && following_present && !following_drop;
+  assign skip = head_discard && head_passed;
+  assign pop = finish || skip;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loaded <= 1'b0;
+      head_ended <= 1'b0;
       free_position <= '0;
-      pass_left <= '0;
     end else begin
       if (load) begin
         loaded <= 1'b1;
       end else if (put_done) begin
         loaded <= follow;
       end
-      if (passing) begin
-        free_position <= free_position + pass_step;
-        pass_left <= pass_left - 14'(pass_step);
-      end else if (discard_rest) begin
-        free_position <= fetch_position + 9'(fetch_accept);
-        pass_left <= fetch_left - 14'(fetch_accept);
+      if (discard_rest) begin
+        head_ended <= 1'b1;
       end else if (skip) begin
-        pass_left <= head_slots;
-      end else if (pop) begin
+        head_ended <= 1'b0;
+      end
+      if (pop) begin
         free_position <= head_end;
+      end else if (head_discard) begin
+        free_position <= fetch_position;
       end else if (take && next_sum[4]) begin
         free_position <= free_position + 1'b1;
       end
@@ -365,7 +363,7 @@ module index_unpack
           fetch_left <= fetch_left - 1'b1;
           fetch_position <= fetch_position + 1'b1;
         end
-      end else if (put_done && (early_end || put_fetch == put_read)) begin
+      end else if (finish && (early_end || put_fetch == put_read)) begin
         put_fetch <= put_read + 1'b1;
         fetch_loaded <= 1'b0;
         fetch_position <= head_end;

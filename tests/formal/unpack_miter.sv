@@ -122,7 +122,7 @@ module unpack_miter
   assign same_puts = &same_entry && `SAME(put_write) && `SAME(put_read) && `SAME(put_fetch)
     && `SAME(allocate_position);
   assign same_fetch = `SAME(fetch_loaded) && `SAME(fetch_discard) && `SAME(fetch_left) && `SAME(fetch_position)
-    && `SAME(in_flight) && `SAME(stale) && `SAME(free_position) && `SAME(pass_left) && `SAME(ring_freed);
+    && `SAME(in_flight) && `SAME(stale) && `SAME(free_position) && `SAME(head_ended) && `SAME(ring_freed);
   assign same_window = `SAME(block_valid) && `SAME(block[0]) && `SAME(block[1]) && `SAME(block[2]);
   assign same_group = `SAME(loaded) && `SAME(word) && `SAME(remaining) && `SAME(elements)
     && `SAME(need) && `SAME(fits) && `SAME(last);
