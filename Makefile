@@ -100,8 +100,8 @@ MUTANT_PROOF = MUTANT_DIR=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/mutant tes
 mutant-proofs:
 	mkdir -p $(FORMAL_DIR)
 	python3 tests/formal/make_mutant.py 22 $(FORMAL_DIR)
-	python3 tests/formal/make_mutant.py 91 $(FORMAL_DIR)
-	status=0; for task in m22 m91; do \
+	python3 tests/formal/make_mutant.py 92 $(FORMAL_DIR)
+	status=0; for task in m22 m92; do \
 	  $(MUTANT_PROOF) $$task > $(FORMAL_DIR)/$$task.log 2>&1 || status=1; \
 	  grep -E "summary: (Elapsed clock|failed assertion)|DONE" $(FORMAL_DIR)/$$task.log; \
 	done; exit $$status

@@ -87,6 +87,7 @@
       "+test=formats",
       "+test=keys",
       "+test=errors",
+      "+test=dropped",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=resets",

@@ -33,11 +33,15 @@ module lugger_ise_tb;
   localparam int OP_SHIFT = 28;
   localparam int OP_WRITE_BOUND = 29;
   localparam int OP_WAIT_STALL = 30;
+  localparam int OP_CSR_FIND_PERFORM = 31;
+  localparam int OP_CSR_AT_PERFORM = 32;
 
   localparam int CSR_WRITE_FLAG = 1;
   localparam int CSR_CHECK = 2;
   localparam int CSR_START = 4;
   localparam int CSR_AFTER_CORE_RESET = 8;
+  localparam int CSR_EXPECT_ACK = 16;
+  localparam int CSR_EXPECT_ABANDONED = 32;
 
   localparam int CORE = 0;
   localparam int FABRIC = 1;
@@ -326,7 +330,20 @@ module lugger_ise_tb;
     rst_csr_n = 1'b0;
   end
 
-  initial forever #(csr_period / 2) clk_csr = ~clk_csr;
+  // An alignment stretches one low phase of clk_csr, so that its next rising
+  // edge falls a set time after a clk_core edge.
+  bit csr_align = 1'b0;
+  realtime csr_align_offset = 0;
+
+  initial forever begin
+    #(csr_period / 2);
+    if (csr_align && !clk_csr) begin
+      @(posedge clk_core);
+      #(csr_align_offset);
+      csr_align = 1'b0;
+    end
+    clk_csr = ~clk_csr;
+  end
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
@@ -565,6 +582,34 @@ module lugger_ise_tb;
       fail($sformatf("register access to %h abandoned", address));
   endtask
 
+  // register access at a known core edge
+  //
+  // clk_csr is aligned to clk_core before the command is posted, so every edge
+  // of both clocks from here to the access falls where it fell at the last
+  // alignment. The clk_csr edge that first samples the raised csr_req lies half
+  // a core period after a clk_core edge.
+  int perform_edge = 0;
+
+  task automatic csr_aligned_issue(bit write, logic [5:0] address, logic [31:0] data);
+    realtime lead;
+    begin_wait("the register port to be free");
+    while (csr_done != csr_command && !stalled())
+      @(negedge clk_core);
+    if (setting[S_CSR_GAP] != 0 || setting[S_CSR_HOLD] != 0)
+      fail("an aligned register access needs csr_gap and csr_hold at 0");
+    lead = 3 * csr_period - core_period * $floor(3 * csr_period / core_period);
+    csr_align_offset = core_period / 2 - lead;
+    if (csr_align_offset < 0)
+      csr_align_offset += core_period;
+    csr_align = 1'b1;
+    wait (!csr_align);
+    @(negedge clk_core);
+    csr_command_write = write;
+    csr_command_address = address;
+    csr_command_data = data;
+    csr_command++;
+  endtask
+
   task automatic csr_compare(logic [5:0] address, logic [31:0] value);
     if ((value & csr_mask) !== (csr_expect & csr_mask))
       fail($sformatf("register %h read %h, expected %h under mask %h", address, value, csr_expect, csr_mask));
@@ -596,16 +641,29 @@ module lugger_ise_tb;
     end
   endtask
 
+  // core or register-port reset, asserted 0.2 ns before the next clk_core edge
+  task automatic assert_before_core_edge(int domain, int hold);
+    #(core_period - 0.2);
+    if (domain == CORE) begin
+      rst_core_n = 1'b0;
+      #0.01;
+      if (!core_outputs_low())
+        fail("core ready and valid outputs did not fall as rst_core_n was asserted");
+      repeat (hold) @(negedge clk_core);
+    end else begin
+      rst_csr_n = 1'b0;
+      #0.01;
+      if (csr_ack !== 1'b0)
+        fail("csr_ack did not fall as rst_csr_n was asserted");
+      repeat (hold) @(negedge clk_csr);
+    end
+  endtask
+
   task automatic assert_reset(int domain, int hold);
     case (domain)
       CORE: begin
         @(posedge clk_core);
-        #(core_period - 0.2);
-        rst_core_n = 1'b0;
-        #0.01;
-        if (!core_outputs_low())
-          fail("core ready and valid outputs did not fall as rst_core_n was asserted");
-        repeat (hold) @(negedge clk_core);
+        assert_before_core_edge(CORE, hold);
       end
       FABRIC: begin
         @(posedge clk_fabric);
@@ -752,6 +810,7 @@ module lugger_ise_tb;
     setting[S_TX_VALID] = 50;
     setting[S_STALL] = 0;
     setting[S_CSR_HOLD] = 0;
+    setting[S_RD_HOLD] = 0;
     for (int index = 0; index < 16; index++)
       coverage[index] = 0;
 
@@ -810,7 +869,13 @@ module lugger_ise_tb;
         end
         OP_CSR_WAIT: begin
           csr_finish(value, abandoned);
-          if (abandoned) begin
+          if (d[5]) begin
+            if (!abandoned || csr_acknowledged == csr_command)
+              fail($sformatf("register access to %h acknowledged across a register-port reset",
+                             csr_command_address));
+          end else if (abandoned) begin
+            if (d[4])
+              fail($sformatf("register access to %h abandoned", csr_command_address));
             coverage[C_CSR_ABANDONED]++;
           end else begin
             if (csr_check)
@@ -942,6 +1007,41 @@ module lugger_ise_tb;
           if (address_taken[a[1:0]] < int'(c) || data_taken[a[1:0]] < int'(c))
             fail($sformatf("wr%0d stopped at %0d addresses and %0d data, expected at least %0d", a[1:0],
                            address_taken[a[1:0]], data_taken[a[1:0]], c));
+        end
+        OP_CSR_FIND_PERFORM: begin
+          // a write whose effect on hdr_ready shows its perform edge, c edges earlier
+          int edges;
+          csr_check = 1'b0;
+          csr_aligned_issue(d[0], a[5:0], b[31:0]);
+          if (hdr_ready !== 1'b1)
+            fail("hdr_ready is low before the write that finds the perform edge");
+          edges = 0;
+          begin_wait("hdr_ready to fall after a register write");
+          while (hdr_ready === 1'b1 && !stalled()) begin
+            @(posedge clk_core);
+            edges++;
+            @(negedge clk_core);
+          end
+          perform_edge = edges - int'(c);
+          $display("  register write to %h performed at core edge %0d after its command", a[5:0],
+                   perform_edge);
+          if (perform_edge < 3)
+            fail($sformatf("hdr_ready fell %0d core edges after the command", edges));
+          csr_finish(value, abandoned);
+          if (abandoned)
+            fail($sformatf("register access to %h abandoned", a[5:0]));
+        end
+        OP_CSR_AT_PERFORM: begin
+          // d[15:8] is the reset, d[31:16] its hold in cycles of its own clock,
+          // and d[39:32] the signed offset of the reset's edge from the perform edge
+          csr_expect = c[31:0];
+          csr_mask = c[63:32];
+          csr_check = d[1];
+          if (perform_edge < 3)
+            fail("a register access at its perform edge needs that edge found first");
+          csr_aligned_issue(d[0], a[5:0], b[31:0]);
+          repeat (perform_edge - 1 + int'(signed'(d[39:32]))) @(posedge clk_core);
+          assert_before_core_edge(int'(d[15:8]), int'(d[31:16]));
         end
         OP_CHECK_COVER: begin
           if (coverage[a[3:0]] < int'(b))

@@ -1,9 +1,9 @@
 package lugger_ise_tb_pkg;
 
   // case file capacities
-  localparam int IMAGE_WORDS = 2048;
+  localparam int IMAGE_WORDS = 16384;
   localparam int HEADER_WORDS = 1024;
-  localparam int BEAT_WORDS = 4096;
+  localparam int BEAT_WORDS = 16384;
   localparam int WRITE_WORDS = 16384;
   localparam int COMPLETION_WORDS = 1024;
   localparam int MEMORY_WORDS = 8192;
@@ -32,6 +32,7 @@ package lugger_ise_tb_pkg;
   localparam int S_STALL = 18;
   localparam int S_CSR_HOLD = 19;
   localparam int S_WR_JITTER = 20;
+  localparam int S_RD_HOLD = 21;
 
   // coverage points
   localparam int C_B_FOUR_ONE_PUT = 0;

@@ -49,6 +49,8 @@ module tb_axi_read_slave
   function automatic bit eligible(int slot);
     if (!slot_busy[slot] || slot_due[slot] > core_cycle)
       return 1'b0;
+    if (setting[S_RD_HOLD] != 0 && slot_id[slot] < 32)
+      return 1'b0;
     for (int other = 0; other < SLOTS; other++)
       if (slot_busy[other] && slot_id[other] == slot_id[slot] && slot_order[other] < slot_order[slot])
         return 1'b0;
@@ -126,7 +128,8 @@ module tb_axi_read_slave
   function automatic int choose();
     int chosen;
     int count;
-    if (current >= 0 && setting[S_RD_INTERLEAVE] == 0 && slot_busy[current])
+    if (current >= 0 && setting[S_RD_INTERLEAVE] == 0 && slot_busy[current]
+        && !(setting[S_RD_HOLD] != 0 && slot_id[current] < 32 && slot_sent[current] == 0))
       return current;
     chosen = -1;
     count = 0;

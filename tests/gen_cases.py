@@ -22,14 +22,14 @@ OPS = {
     "reset_assert": 15, "reset_release": 16, "core_restart": 17, "check_hdr": 18,
     "check_idle": 19, "measure": 20, "wait_csr_ack": 21, "clear_mark": 22,
     "check_cleared": 23, "check_cover": 24, "check_cpl": 26, "measure_check": 27, "shift": 28,
-    "write_bound": 29, "wait_stall": 30,
+    "write_bound": 29, "wait_stall": 30, "csr_find_perform": 31, "csr_at_perform": 32,
 }
 
 SETTINGS = {
     "rd_latency": 0, "rd_jitter": 1, "rd_ooo": 2, "rd_interleave": 3, "wr_latency": 4,
     "b_batch": 5, "arready": 6, "rvalid": 7, "awready": 8, "wready": 9, "bvalid": 10,
     "hdr_valid": 11, "pld_valid": 12, "cpl_ready": 13, "csr_gap": 14, "figure": 15,
-    "watchdog": 16, "tx_valid": 17, "stall": 18, "csr_hold": 19, "wr_jitter": 20,
+    "watchdog": 16, "tx_valid": 17, "stall": 18, "csr_hold": 19, "wr_jitter": 20, "rd_hold": 21,
 }
 
 COVER = {
@@ -44,6 +44,11 @@ CORE, FABRIC, CSR = 0, 1, 2
 
 # csr operation flags
 CSR_WRITE_FLAG, CSR_CHECK, CSR_START, CSR_AFTER_CORE_RESET = 1, 2, 4, 8
+CSR_EXPECT_ACK, CSR_EXPECT_ABANDONED = 16, 32
+
+# DRAIN reaches hdr_ready through one register, so hdr_ready falls one core
+# edge after the edge that performs a write of DRAIN
+DRAIN_TO_READY_EDGES = 1
 
 KEY_TABLE = 0x0000_0003_0000_1240
 INDEX_SPACE = 0x0000_0001_0000_0000
@@ -166,6 +171,38 @@ class Case:
         self.csr_write(KEY_TABLE_HIGH, key_table >> 32)
         self.csr_write(KEY_LIMIT, key_limit)
 
+    def find_perform_edge(self):
+        """Finds the core edge that performs an aligned register access, from a write of DRAIN."""
+        self.sync_headers()
+        self.op("csr_find_perform", CONTROL, 1, DRAIN_TO_READY_EDGES, CSR_WRITE_FLAG)
+        self.model.register_write(CONTROL, 1)
+        self.csr_write(CONTROL, 0, sync=False)
+
+    def csr_at_perform(self, domain, address, value=None, hold=None, early=False):
+        """An aligned access, a write when value is given, with a reset asserted in the cycle
+        that ends at its perform edge, or with early in the cycle before.
+
+        At the perform edge the access is performed, and a core reset then returns the
+        registers to their defaults. One cycle earlier a core reset makes the access wait
+        for the release, and a register-port reset abandons it unperformed.
+        """
+        if early and value is None:
+            raise ModelError("a read one cycle ahead of a core reset is not modelled")
+        if hold is None:
+            hold = 40 if domain == CORE else 3
+        flags = domain << 8 | hold << 16 | (0xFF << 32 if early else 0)
+        if value is None:
+            expect = (MASK32 << 32) | self.model.register_read(address)
+            self.op("csr_at_perform", address, 0, expect, flags | CSR_CHECK)
+        else:
+            self.op("csr_at_perform", address, value, 0, flags | CSR_WRITE_FLAG)
+            if not early:
+                self.model.register_write(address, value)
+        if domain == CORE:
+            self.core_restart()
+            if early:
+                self.model.register_write(address, value)
+
     def check_counters(self, clear=False):
         for address in COUNTERS:
             self.csr_read(address)
@@ -237,6 +274,9 @@ class Case:
 
     def core_reset_assert(self, hold=12):
         self.op("reset_assert", CORE, hold)
+        self.core_restart()
+
+    def core_restart(self):
         self.model.core_reset(len(self.model.stream))
         self.op("core_restart", len(self.headers), len(self.model.stream))
         self.released_headers = self.synced_headers = len(self.headers)
@@ -802,7 +842,157 @@ def errors_run():
     case.release_beats()
     case.wait_completions()
 
+    # Whole-put errors found by the key lookup while the header still waits for
+    # its index fetch. Each completion must carry its own header's tag and key,
+    # which differ from those of every earlier put in the same context.
+    def waiting_puts(keys, tag):
+        for number, key in enumerate(keys):
+            case.put(key, [number, number + 1], size=8, wide=1, tag=tag + number)
+        case.release()
+        case.op("wait_cycles", 2000)
+
+    # keys at or above KEY_LIMIT, with rd_arready low from the release of a core reset
+    case.set(arready=0)
+    case.core_reset_assert(hold=10)
+    case.op("reset_release", CORE)
+    case.setup(key_limit=21)
+    waiting_puts(range(0x9A8, 0x9AC), 0xB4)
+    case.set(arready=100)
+    case.wait_completions()
+
+    # cached entries without write permission, with rd_arready low
+    for key in range(12, 16):
+        case.key(key, writable=False)
+        case.put(key, [], size=8)
+    case.release()
+    case.wait_completions()
+    case.set(arready=0)
+    waiting_puts(range(12, 16), 0xC4)
+    case.set(arready=100)
+    case.wait_completions()
+
+    # Entries that are not valid. Index responses are held, so a put of 255
+    # blocks ahead of them stalls the fetch while the key-table reads still return.
+    for key in range(16, 20):
+        case.key(key, valid=False)
+    case.set(rd_hold=1)
+    case.put(0x9B0, [0] * 2040, size=8, wide=1, tag=0xD0)
+    waiting_puts(range(16, 20), 0xD4)
+    case.set(rd_hold=0)
+    case.wait_completions()
+
     case.check_counters(clear=True)
+    case.end()
+    return case
+
+
+def dropped_run():
+    case = Case("dropped", 11)
+    case.set(rd_latency=20, rd_jitter=61, wr_latency=20, watchdog=50000)
+    missing = case.key(1, valid=False)
+    region = case.key(2, length=1 << 24)
+    refused = case.key(3, writable=False)
+    case.setup(key_limit=64)
+    over_limit = 64
+
+    # Index arrays of dropped and early-ended puts hold indices in bound for
+    # key 2, so that a later put on it which takes one of their blocks writes
+    # in bound.
+    def indices(count, size=8):
+        return [case.rng.randrange(region.length // size) for _ in range(count)]
+
+    def normal(count=64, size=8):
+        case.put(region.key, indices(count, size), size=size, wide=1)
+
+    # Both valid entries are cached first, so that a put can be dropped, and
+    # the put behind it looked up, before the first index block has arrived.
+    for key in (refused.key, region.key):
+        case.put(key, [], size=8)
+    case.release()
+    case.wait_completions()
+
+    # 256 blocks of a put with a missing key, then a put right behind it. The
+    # invalid entry is tried with reads answered after 20 to 80 cycles, and with
+    # the index responses held until its key-table read has returned. A key
+    # above KEY_LIMIT is missing without a read.
+    def missing_then_normal(key, hold=0):
+        case.put(key, indices(2048), size=8, wide=1)
+        normal()
+        case.set(rd_hold=1 if hold else 0)
+        case.release()
+        if hold:
+            case.op("wait_cycles", hold)
+            case.set(rd_hold=0)
+        case.wait_completions()
+
+    missing_then_normal(missing.key)
+    missing_then_normal(missing.key, hold=150)
+    missing_then_normal(over_limit)
+
+    # 500 blocks of a put ended by tlast on its first beat
+    case.put(region.key, indices(4000), size=8, wide=1, early_last=0)
+    normal()
+    case.release()
+    case.wait_completions()
+
+    # two missing keys of 224 blocks each, with rd_arready high about one cycle
+    # in 20 and reads answered after 300 cycles
+    case.set(arready=5, rd_latency=300, rd_jitter=0)
+    for key in (missing.key, over_limit):
+        address = case.index_array(indices(1781), wide=1, offset=32)
+        case.put(key, index_address=address, count=1781, size=8, wide=1)
+    normal(17, 32)
+    case.release()
+    case.wait_completions()
+    case.set(arready=100, rd_latency=20, rd_jitter=61)
+
+    # The largest put, 65,535 elements over 8,193 blocks, dropped and then ended
+    # early. Past its first block the array and the dropped payload are zero.
+    count = 65535
+    address = case.index_array(indices(8) + [0] * (count - 8), wide=1, offset=32)
+    case.put(missing.key, index_address=address, count=count, size=8, wide=1,
+             data=[bytes(8)] * count, keep=[0] * count, clean=True)
+    normal()
+    case.put(region.key, index_address=address, count=count, size=8, wide=1, early_last=0)
+    normal()
+    case.release()
+    case.wait_completions()
+
+    # Groups of one-block puts dropped for every whole-put error, with read
+    # responses out of order, so that several wait for one late block. Each
+    # group follows a put of seven blocks, looks up only keys not yet cached,
+    # and has a put on the same key behind each misaligned base.
+    case.set(rd_latency=60, rd_jitter=20, rd_ooo=1)
+    for number in range(6):
+        first = 16 + 8 * number
+        case.key(first, length=1 << 24)
+        case.key(first + 1, valid=False)
+        case.key(first + 2, writable=False)
+        shared = []
+        for offset, size in ((3, 16), (4, 32)):
+            base = REGION_SPACE + (first + offset) * 0x100_0000 + size // 2
+            shared.append((case.key(first + offset, base=base), size))
+        case.put(first, indices(100), size=8)
+        case.release()
+        case.wait_completions()
+        for key in (over_limit, over_limit + 1, 0x8000_0000, first + 1, first + 2):
+            case.put(key, indices(8, 16), size=16)
+        for owner, size in shared:
+            case.put(owner.key, indices(8, size), size=size)
+            case.put(owner.key, [owner.index(size // 2, channel) for channel in (0, 1, 2, 3, 2, 3, 0, 1)],
+                     size=size // 2)
+        case.put(first + 1, indices(12, 16), size=16, early_last=0)
+        case.put(first + 2, indices(8, 16), size=16, extra_beats=2)
+        case.release()
+        case.wait_completions()
+    case.set(rd_latency=20, rd_jitter=61, rd_ooo=0)
+
+    # a long put behind one refused for permission
+    case.put(refused.key, indices(2048), size=8, wide=1)
+    normal(3000)
+    case.release()
+    case.wait_completions()
+    case.check_counters()
     case.end()
     return case
 
@@ -988,6 +1178,64 @@ def resets_run():
     case.release()
     case.wait_completions()
     case.check_counters()
+
+    # Accesses with a reset asserted in the cycle that ends at their perform
+    # edge, and one cycle earlier. A register-port reset abandons the handshake,
+    # and at the perform edge not the write, while the core runs on.
+    case.find_perform_edge()
+    spread_put(case, case.regions[2], count=64, clean=False)
+    case.release()
+    case.csr_at_perform(CSR, KEY_LIMIT, 0x1234_5678, early=True)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ABANDONED)
+    case.op("reset_release", CSR)
+    case.csr_read(KEY_LIMIT)
+    case.csr_at_perform(CSR, KEY_LIMIT, ~8 & MASK32)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ABANDONED)
+    case.op("reset_release", CSR)
+    case.csr_read(KEY_LIMIT)
+    case.wait_completions()
+    case.csr_at_perform(CSR, PUTS_DONE, MASK32, early=True)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ABANDONED)
+    case.op("reset_release", CSR)
+    case.csr_read(PUTS_DONE)
+    case.csr_at_perform(CSR, PUTS_DONE, MASK32)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ABANDONED)
+    case.op("reset_release", CSR)
+    case.csr_read(PUTS_DONE, 0)
+    spread_put(case, case.regions[3], count=64, clean=False)
+    case.release()
+    case.csr_at_perform(CSR, MAX_COUNT)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ABANDONED)
+    case.op("reset_release", CSR)
+    case.csr_read(MAX_COUNT)
+    case.wait_completions()
+    case.check_counters()
+
+    # a core reset lets the access be acknowledged once, and a read returns the
+    # value from before the reset
+    case.csr_write(KEY_LIMIT, 8)
+    case.csr_at_perform(CORE, KEY_LIMIT)
+    case.op("reset_release", CORE)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ACK)
+    case.csr_read(KEY_LIMIT, 0)
+
+    # DRAIN written one cycle ahead of a core reset waits for the release, and
+    # written in the reset's cycle it reads 0 afterwards and headers are accepted
+    case.csr_at_perform(CORE, CONTROL, 1, early=True)
+    case.op("reset_release", CORE)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ACK | CSR_AFTER_CORE_RESET)
+    case.csr_read(CONTROL, 1)
+    case.csr_write(CONTROL, 0)
+    case.csr_at_perform(CORE, CONTROL, 1)
+    case.op("reset_release", CORE)
+    case.op("csr_wait", 0, 0, 0, CSR_EXPECT_ACK)
+    case.csr_read(CONTROL, 0)
+    case.setup(key_limit=8)
+    case.csr_read(KEY_LIMIT)
+    spread_put(case, case.regions[2], count=32, clean=False)
+    case.release()
+    case.wait_completions()
+    case.check_counters()
     case.op("check_cover", COVER["csr_abandoned"], 1)
     case.end()
     return case
@@ -1064,6 +1312,7 @@ def build_all():
         formats_run(),
         keys_run(),
         errors_run(),
+        dropped_run(),
         backpressure_run(),
         resets_run(),
         wrap_run(),

@@ -169,6 +169,25 @@ def test_wrap_case_stops_wr1_within_the_bound():
     assert stall[1] == 1 and allowed - 47 == stall[3]
 
 
+def test_dropped_case_holds_the_largest_puts_and_their_followers():
+    case = gen_cases.dropped_run()
+    largest = [put for put in case.model.puts if put.header.count == 65535]
+    assert [put.completion.status for put in largest] == [KEY_MISSING, FRAMING]
+    assert all(len(put.index_blocks) == 8193 for put in largest)
+    for put in largest:
+        follower = case.model.puts[put.number + 1]
+        assert follower.completion.status == 0 and len(follower.writes) == follower.header.count
+
+
+def test_waiting_puts_carry_a_tag_and_key_of_their_own():
+    case = gen_cases.errors_run()
+    pairs = [(put.header.tag, put.header.key) for put in case.model.puts]
+    waiting = [pair for pair in pairs if pair[0] >= 0xB4]
+    assert len(waiting) == 13
+    assert all(pairs.count(pair) == 1 for pair in waiting)
+    assert len({tag for tag, _ in waiting}) == len(waiting) and len({key for _, key in waiting}) == len(waiting)
+
+
 def test_counters_saturate_and_clear_on_write():
     model = LuggerIseModel()
     model.counters[PUTS_DONE] = MASK32

@@ -37,7 +37,7 @@ ORIGINAL_GROUP_BLOCK = """\
   end
 """
 
-# Mutant 91 inverts the branch condition in the logic of beat_group only, as
+# Mutant 92 inverts the branch condition in the logic of beat_group only, as
 # the tool lists it. The other registers of the block keep the condition
 # follow, so beat_group is moved to a block of its own with !follow.
 MUTANT_GROUP_BLOCK = ORIGINAL_GROUP_BLOCK.replace("      beat_group <= '0;\n", "").replace(
@@ -57,7 +57,7 @@ MUTANTS = {
     # beat_end stuck at 1 where it is read
     "22": [("assign next_beat_group = beat_end ? '0 : beat_group + 1'b1;",
             "assign next_beat_group = 1'b1 ? '0 : beat_group + 1'b1;")],
-    "91": [(ORIGINAL_GROUP_BLOCK, MUTANT_GROUP_BLOCK)],
+    "92": [(ORIGINAL_GROUP_BLOCK, MUTANT_GROUP_BLOCK)],
     # control: the put after the head reads the head's own entry
     "1": [("assign following = put_read[1:0] + 1'b1;",
            "assign following = put_read[1:0] + 1'b0;")],

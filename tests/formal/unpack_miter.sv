@@ -1,7 +1,7 @@
 `ifdef MUTANT_22
   `define MUTANT_MODULE index_unpack_m22
-`elsif MUTANT_91
-  `define MUTANT_MODULE index_unpack_m91
+`elsif MUTANT_92
+  `define MUTANT_MODULE index_unpack_m92
 `elsif MUTANT_1
   `define MUTANT_MODULE index_unpack_m1
 `endif
@@ -190,7 +190,7 @@ module unpack_miter
   end
 `endif
 
-`ifdef MUTANT_91
+`ifdef MUTANT_92
   always_comb begin
     if (started) begin
       mutant_first_group: assert (!mutant.loaded || mutant.beat_group == '0);

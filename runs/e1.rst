@@ -1,0 +1,68 @@
+Run e1: the mended RTL from a clean checkout
+=============================================
+
+Run e1 is ``make signoff NUM_CORES=11`` in a fresh clone of commit 455c0d4, with its own build folder, so that every stage from synthesis to the B0 sign-off is made by one commit's files. The flow variant is the Makefile's default ``c1`` in that clone (no relation to the run c1 of runs/c1.rst), its A0 passes are ``c1_eco`` and its B0 round ``b0``.
+
+The RTL changes after the layout of run d2
+------------------------------------------
+
+Three defects were found on the RTL of 83af870, which runs d2 and d2_eco6 were built from. Each has cases in the testbench that fail on that RTL and pass on the mended one (``make function``, twelve runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - defect
+     - mend
+     - cases
+   * - index_unpack
+     - A put dropped for a whole-put error, or ended early by tlast, was passed by setting the free and fetch positions to its end slot at once. The positions are 9 bits over 256 slots, so behind a put of 256 or more blocks the next put read slots that had not been filled and used index data that was not its own.
+     - Such a put stays at the head until the fetch side has passed its slots as they fill, and the free position follows the fetch side over them.
+     - dropped run (every case); errors run
+   * - hdr_unit
+     - The context's tag and key were written after the header's intake, which waits for the index fetch, while a lookup that ended in KEY_MISSING, PERMISSION or ALIGN let the put complete first, with the tag and key of the context's previous put.
+     - The tag and key are written as the key lookup leaves.
+     - errors run (three kinds of waiting put)
+   * - csr_unit
+     - Both resets, which fall asynchronously, reached the handshake flops and the register enables within one cycle, so a reset at the perform edge could resolve them apart.
+     - The access is started from copies of both resets registered on clk_core.
+     - resets run (outcome only: zero-delay simulation cannot show the race)
+
+A first form of the index_unpack mend let the free side pass a dropped put by its own count, two cycles a put against the fetch side's three. With several one-block dropped puts behind one late burst it popped puts that the fetch side had not reached, and the next put read blocks before its own slot (the dropped run's groups case, and the errors run at seeds 3 and 4). It was replaced, and the layout started from it was stopped during synthesis. The final RTL passes every run at seeds 1 to 10.
+
+The shift-mode SDC now leaves scan_en free, so that sign-off times its paths into every domain for setup and hold against the 10 ns shift clocks. It was held at 1 before, and the reason on the flow's setup false path on scan_en claimed a check that no mode made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL of 83af870
+     - RTL of 455c0d4
+   * - payload rate, spread indices (bench test=workload)
+     - 64.0 bytes a cycle
+     - 64.0
+   * - payload rate, random indices
+     - 50.46
+     - 50.46
+   * - payload rate at 1 us read latency
+     - 64.0
+     - 64.0
+   * - beat to first awvalid
+     - 6 cycles
+     - 6
+   * - line and branch coverage
+     - 99.68%, 99.42% (eleven runs)
+     - 99.69%, 99.23% (twelve runs)
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (survivors 14, 22, 92)
+   * - cells after synthesis
+     - 100,908
+     - 101,319
+
+One branch is now never taken: ring_freed's clamp at ring_filled (index_unpack.sv, the ring_freed register), since the free position no longer runs ahead of ring_filled. It was left in place.
+
+Progress
+--------
+
+Synthesis took 5 min 22 s at 11 threads.

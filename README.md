@@ -4,7 +4,7 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![routed layout of run d2_eco6 (the A0 database), signal wiring on M5 (green), M6 (orange) and M7 (cyan); drawn by flow/layout_image.py from its DEF](runs/images/routed.png)
 
-**The RTL at this commit is not signed off.** Three defects were mended after the layout below was made: the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, so its setup and hold are timed there. A layout of the mended RTL through every A0 pass and the B0 round, with its sign-off, has not yet finished; every layout and sign-off figure below comes from the RTL of `83af870`.
+**The RTL at this commit is not yet signed off.** Three defects were mended after the layout below was made (runs/e1.rst): the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, so its setup and hold are timed there. The testbench has twelve runs, whose new cases fail on the RTL of `83af870` and pass on the mended RTL. Run e1, `make signoff` from a clean checkout of `455c0d4` (the mended RTL), had reached placement when these figures were written; its A0 passes, sign-offs and B0 round have not run. Every layout and sign-off figure below comes from the RTL of `83af870`.
 
 **On the RTL of `83af870`, A0 and B0 each reach SIGNOFF PASS on their databases of record.** Release 1.0 has not been made: no `make signoff` has yet run end to end from a clean checkout of one commit, and the databases below were made stage by stage, each pass by the commit named. The figures come from run d2 (the frozen RTL of `83af870` through the flow to GDS at commit `37ac773`, every stage at 12 threads), its six A0 finishing passes (runs/d2.rst: d2_eco/pass1 at `99cd10a`, d2_eco at `56af4b1`, d2_eco3 at `c350b4f`, d2_eco4 at `d8f5166`, d2_eco5 at `5ec0211`, d2_eco6 at `aa84962`; d2_eco6 is the A0 database), and the B0 timing round b0_eco6/round1 on d2_eco6 (commit `1db6ac5`):
 
@@ -15,7 +15,7 @@ What is still open: the project's own clock-insertion check (a 30 ps window, str
 
 ## Targets and measured results
 
-Each figure names its run. Run d2 is the frozen RTL of `83af870` through the flow of `37ac773`, every stage at 12 threads; d2_eco6 is its sixth A0 finishing pass (commit `aa84962`, 12 threads), the A0 database; b0_eco6/round1 is the B0 timing round on d2_eco6 (commit `1db6ac5`, 6 threads) (runs/d2.rst). Sign-off figures come from the two sign-off runs above, both at commit `cf30b9c` and recorded in `runs/signoff.csv`; bench, coverage and mutant figures come from them too and agree with `make function` at `83af870`. A0 sign-off figures are at 1041.6 ps, B0 at 1000 ps.
+Each figure names its run. Run d2 is the frozen RTL of `83af870` through the flow of `37ac773`, every stage at 12 threads; d2_eco6 is its sixth A0 finishing pass (commit `aa84962`, 12 threads), the A0 database; b0_eco6/round1 is the B0 timing round on d2_eco6 (commit `1db6ac5`, 6 threads) (runs/d2.rst). Sign-off figures come from the two sign-off runs above, both at commit `cf30b9c` and recorded in `runs/signoff.csv`. Bench figures come from them too, and `make function` on the mended RTL and twelve runs gives the same rates and latency; its coverage and mutant figures are in the table. A0 sign-off figures are at 1041.6 ps, B0 at 1000 ps.
 
 | target | specification | A0 (d2_eco6) | B0 (b0_eco6/round1 on d2_eco6) |
 |---|---|---|---|
@@ -38,20 +38,24 @@ Each figure names its run. Run d2 is the frozen RTL of `83af870` through the flo
 | signal layers | M1 to M7, power on M8 and M9 | 1,546,512 um of wire, no router violation; run d2's detailed route 47 min 39 s at 12 threads, 26.5 GB; the sixth pass's route 29 min 40 s with its repair, 31.3 GB | 1,546,512 um, no router violation; the round routed the block again in 38 min 13 s with its repair, 29.9 GB at 6 threads |
 | power | | 209.9 mW at TT on the bench workload, 130.5 mW of it in the macros (Liberty only, an estimate) | 216.4 mW at TT on the bench workload at 1000 ps, 134.0 mW of it in the macros (an estimate) |
 | static IR drop | 3% per rail | 2.530% (VDD), 1.691% (VSS); map in runs/excerpts/d2_eco6_ir_map.txt | 2.616% (VDD), 1.734% (VSS) |
-| RTL coverage | 90% of lines and branches | 99.68% of lines, 99.42% of branches | same RTL |
-| mutants | 85% of all, 70% in control | 28 of 30 (93%), 19 of 20 in control (95%); survivors 14, 22 and 92 listed below (91 on the current RTL) | same RTL |
+| RTL coverage | 90% of lines and branches | 99.68% of lines, 99.42% of branches (RTL of `83af870`); mended RTL: 99.69%, 99.23% (`make function`) | same RTL |
+| mutants | 85% of all, 70% in control | 28 of 30 (93%), 19 of 20 in control (95%); survivors 14, 22 and 92 listed below; the same on the mended RTL | same RTL |
 | clock insertion at port registers and macros | within 30 ps of each clock's register mean (own check) | 590 misses at SS, 561 at FF | unchanged |
 
 ## Status
 
-Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870`; the testbench with eleven runs, which all pass on the RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 91 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions, routed with no violation in run d2; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing passes (`make a0-eco`: subtree delays, port-register clock moves and taps, clock-pin slew buffers, the SRAM clock buffers onto the grid's VDD straps, design rules, setup and hold at 1000 ps, touched nets routed again, a route from a fresh session where the router stops at a pin without access, and two last passes with the tree left alone); A0 sign-off, SIGNOFF PASS on d2_eco6; the B0 timing round (`make eco`) and its instance count; B0 sign-off, SIGNOFF PASS on b0_eco6/round1; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on d2_eco6; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`, from d2_eco6's sign-off).
+Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870` and mended in the index unpacker, the header unit and the register unit; the testbench with twelve runs, which all pass on the mended RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions, routed with no violation in run d2; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing passes (`make a0-eco`: subtree delays, port-register clock moves and taps, clock-pin slew buffers, the SRAM clock buffers onto the grid's VDD straps, design rules, setup and hold at 1000 ps, touched nets routed again, a route from a fresh session where the router stops at a pin without access, and two last passes with the tree left alone); A0 sign-off, SIGNOFF PASS on d2_eco6; the B0 timing round (`make eco`) and its instance count; B0 sign-off, SIGNOFF PASS on b0_eco6/round1; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on d2_eco6; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`, from d2_eco6's sign-off).
 
 Open:
+- Layout and sign-off of the mended RTL (run e1, runs/e1.rst): the layout figures above are those of the RTL of `83af870`, on which A0 and B0 passed. At this commit the design is not signed off.
+- The testbench's read slave starts a burst that lands in a just-freed slot without its latency, so the read latencies that the workload, random-index and latency runs state are upper bounds (in the workload run 46 of 94 bursts started early). The figures were not measured again with that corrected.
+- A reset that changes within the setup and hold window of the edge performing a register access cannot be shown in zero-delay simulation; the resets run checks the outcome of a reset asserted in the cycle that ends at that edge, whose perform edge the bench finds from DRAIN's effect on hdr_ready one edge later.
+- ring_freed's clamp at ring_filled in index_unpack is no longer reachable after the index ring's mend (the one uncovered branch of that unit), and was left in place.
 - The own clock-insertion check (30 ps window, stricter than sign-off's 5%): 590 misses at SS and 561 at FF on d2_eco6 (from 1,201 and 1,099 on d2_eco), a row of `signoff/pending`. clk_core insertion is 377.7 ps at SS against the plan's aim of about 350, and 7,574 hold buffers against about 5,000.
 - Release 1.0: needs one `make signoff` from a clean checkout (about 10 hours with six A0 passes, below, longer than one working session on this machine); not run. `make a0-eco` at `1db6ac5` or later runs the six passes of the A0 database of record with the current scripts, where the record's passes ran with the scripts of their own commits.
 - The fifth pass's hold repair left one endpoint at -4.2 ps at FF that its own timing read at +10.1 ps or more, and the cause was not found; the sixth pass mended it (runs/d2.rst).
 - The design has about twice the requirements' estimate of 50,000 cells; the plan's corrected size is about 100,000 at NUM_LANES 4 (runs/first_placement.rst).
-- Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents no output reads back), 22 and 91 (index_unpack's group numbering, which four lanes never distinguish). `make mutant-proofs` proves 22 and 91 equivalent to the current index_unpack by k-induction (SymbiYosys, depth 6), under the assumptions written in tests/formal/mutant.sby: reset in the first cycle, scan_en low, no push while put_room is low, and the clock gate replaced by an enable flop. It covers index_unpack alone, and runs outside CI (about 16 minutes); `make test-mutant-proofs` shows the proof failing on mutant 1.
+- Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents no output reads back), 22 and 92 (index_unpack's group numbering, which four lanes never distinguish). `make mutant-proofs` proves 22 and 92 equivalent to the current index_unpack by k-induction (SymbiYosys, depth 6), under the assumptions written in tests/formal/mutant.sby: reset in the first cycle, scan_en low, no push while put_room is low, and the clock gate replaced by an enable flop. It covers index_unpack alone, and runs outside CI (about 16 minutes); `make test-mutant-proofs` shows the proof failing on mutant 1.
 
 ## Building and testing
 
@@ -63,7 +67,7 @@ It runs the sign-off tool's lock, design, bench, coverage and mutant checks, the
 
 Other targets: `make model` runs the two Murphi models of the ordering protocol (about four minutes, outside CI). `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into `build/flow/`, and `make layout` builds whatever is missing up to GDS. `make mutant-proofs` and `make test-mutant-proofs` run the proofs of the mutant survivors (outside CI).
 
-`make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run d2 took about 3 hours at NUM_CORES=12, with the clock tree 24 minutes, the global-route stage with its repair 84 and detailed route 48), the six A0 finishing passes on the routed database (`make a0-eco`, variant `c1_eco`; A0_PASSES = 6, the clock steps in the first A0_CLOCK_PASSES = 4; on run d2 a pass took 30 to 78 minutes with its route, and a pass whose router stops at a pin without access, or for want of memory, is routed again from a fresh session, 18 to 28 minutes; the six passes have not yet run end to end in one call), the A0 sign-off with `--record` (about 90 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; about 40 minutes at ECO_THREADS=6 with its route, 25 to 30 GB) with its instance count, the B0 sign-off with `--record` (about 90 minutes at 6 cores) and B0's SLVT share: about 10 hours in all. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit. A round stops before its detailed route unless 25 GB are free (ECO_ROUTE_GB); `make eco-route-again ECO_DIR=...` then routes it from a fresh session. `make signoff-excerpt SIGNOFF_LOG=... SIGNOFF_OUT=...` writes a sign-off run's short excerpt for runs/excerpts.
+`make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run d2 took about 3 hours at NUM_CORES=12, with the clock tree 24 minutes, the global-route stage with its repair 84 and detailed route 48), the six A0 finishing passes on the routed database (`make a0-eco`, variant `c1_eco`; A0_PASSES = 6, the clock steps in the first A0_CLOCK_PASSES = 4; on run d2 a pass took 30 to 78 minutes with its route, and a pass whose router stops at a pin without access, or for want of memory, is routed again from a fresh session, 18 to 28 minutes; the six passes have not yet run end to end in one call), the A0 sign-off with `--record` (about 90 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; about 40 minutes at ECO_THREADS=6 with its route, 25 to 30 GB) with its instance count, the B0 sign-off with `--record` (about 90 minutes at 6 cores) and B0's SLVT share: about 10 hours in all. Started again after a stop, it keeps the flow's finished stages, every A0 pass and B0 round that finished on the same inputs (its `pass.done`, `inputs.md5` and `round.md5`), and goes on from there. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit. A round stops before its detailed route unless 25 GB are free (ECO_ROUTE_GB); `make eco-route-again ECO_DIR=...` then routes it from a fresh session. `make signoff-excerpt SIGNOFF_LOG=... SIGNOFF_OUT=...` writes a sign-off run's short excerpt for runs/excerpts.
 
 `make views` writes the integration views of A0 (`build/views/a0`) and B0 (`build/views/b0`): GDS, abstract LEF, a Liberty view for each of the slow, typical and fast corners, each in a session of its own, netlist, SPEF and the SDC of each mode, without the SDC's port driver (about 22 minutes for both levels on d2_eco6 and b0_eco6/round1, with `make views FLOW_VARIANT=d2 A0_VARIANT=d2_eco6 ECO_VARIANT=b0_eco6`). `make integration-tables` gives the clock arrival and port slack tables of doc/integration.rst from a sign-off run. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics.
 
