@@ -380,3 +380,14 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - 0 (router and sign-off)
      - 20,519 (sign-off)
      - d2.rst
+   * - e1 (flow variant c1 of a clean checkout)
+     - 455c0d4 (the mended RTL; make signoff, 11 threads)
+     - stopped in the global-route stage's hold repair
+     - -104.0 placed
+     - detailed placement, placement parasitics, ideal clocks, 1000 ps
+     - -6,034.5 placed
+     - global route: -159.8 ps at one scan link after 1,000 iterations of the stock repair, total -34.8 ns and falling
+     - 
+     - not run
+     - 16,310 (synthesized)
+     - e1.rst

@@ -65,4 +65,32 @@ One branch is now never taken: ring_freed's clamp at ring_filled (index_unpack.s
 Progress
 --------
 
-Synthesis took 5 min 22 s at 11 threads.
+The run shared the machine with a continuous-integration run from placement to the middle of the clock tree, so its stage times up to the tree are longer than run d2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run d2 (12 threads)
+     - run e1 (11 threads)
+   * - synthesis
+     - 
+     - 5 min 22 s, 101,319 cells (16,310 um2 of cells, 22 macros)
+   * - global placement
+     - 5 min 25 s
+     - 12 min 12 s
+   * - detailed placement
+     - 4 min 20 s
+     - 7 min 38 s
+   * - clock tree (with the balance, scan reorder and SRAM clock buffers)
+     - 23 min 59 s
+     - 51 min 23 s
+   * - global route with hold and timing repair
+     - 83 min 56 s
+     - not finished after 135 min
+
+Placed, at the flow's 1000 ps with placement parasitics and ideal clocks (scripts/placed_timing.tcl): setup -104.0 ps at SS (total -6.03 ns), the worst endpoint completion.status[0][3], which no mend touched. The clock tree's balance moved 82 gate clock pins (FLW-0954: estimated after -76.2 to 43.7 ps against the clock's median; run d2: 53 moves), and the stage's setup repair started from 548 endpoints.
+
+In the global-route stage the project's hold step (flow/grt_hold.tcl) inserted 530 hold buffers and stopped at its margin (RSZ-0064) with -19.6 ps left; run d2's inserted 2,587. The stock repair that follows, on global-route parasitics, found 3,279 hold endpoints. Its worst, -159.8 ps at unpacker.window[1].block_register.slice[1].value[46]/SI, a scan link, did not move in over 1,000 iterations, while the total went from -80.7 ns to -34.8 ns at about ten buffers a minute. Run d2's stage finished in 84 minutes. The cause was not found in this run: a probe of that link on the tree's database with global-route parasitics was started and had not finished.
+
+The run stopped there, in the global-route stage, when the working session ended. The flow's finished stages (to 4_cts.odb) stay in its build folder, and make signoff started again in the same clone goes on from the global-route stage.
