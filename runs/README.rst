@@ -393,12 +393,12 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - e1.rst
    * - e2 (flow variant c1 of a clean checkout, from e1's placed database)
      - 650ca2d (the mended RTL, M5 to M7 adjusted 0.10; make signoff, 12 threads; from the clock tree on)
-     - detailed route, stopped by the end of the working session after 16 iterations with 40 violations left
+     - GDS (flow stages); the A0 passes were started and stopped by the end of the working session
      - +0.03 global route
      - global-route stage after its repair, global-route parasitics, 1000 ps
      - 0.0 global route
      - global route: +5.0 ps after 7,132 hold buffers (the repair's margin)
      - GR 0
-     - router: 40 after 16 iterations (34 M5 spacing), still iterating
+     - router: 4 (M4 end-of-line keep-outs at fetch.route_memory's pin edge) after 60 iterations
      - not read
      - e2.rst

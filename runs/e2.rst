@@ -23,6 +23,9 @@ Progress
    * - global route with hold and timing repair
      - not finished after 135 min
      - 43 min 13 s (run d2: 83 min 56 s)
+   * - detailed route
+     - not reached
+     - 1 h 40 min 39 s, 4 violations left (run d2: 47 min 39 s, none)
 
 Clock tree: the balance moved 86 gate clock pins (FLW-0954; run e1: 82), from registers' median arrivals of -96.4 to 46.2 ps against their clock's median to -60.7 to 43.1 ps (run e1: -113.8 to 51.6, then -76.2 to 43.7), estimated on the step's own global route.
 
@@ -33,4 +36,6 @@ Global-route stage (flow/grt_hold.tcl, then the flow's own route and repair):
 - The stage's own route: 4 min 3 s, no overflow, 1,715,473 um of wire (run e1: 18 min 41 s, 1,827,690 um). Its final congestion: M2 45.5%, M3 42.8%, M4 46.2%, M5 26.2%, M6 27.4%, M7 7.0%.
 - The stock repair on that route: setup from -10.3 ps to +0.03 ps at the flow's 1000 ps (18 instances resized, 12 buffers), then 376 hold endpoints, closed at the 5 ps margin with 378 hold buffers. 7,132 hold buffers in the stage in all.
 
-Detailed route (12 threads, shared for about 45 minutes with a continuous-integration run): after 16 iterations and about 80 minutes, the violations went 37,011, 5,170, 2,871, 176, 103, 99, 95, 95, 62, 62, 62, 42, 42, 40, 40, 40. The 40 left were 34 metal-spacing faults on M5, one short on M5 and five end-of-line keep-out faults on M4 and M5, and the router was still iterating, at a peak of 25.9 GB, when this record was written. Run d2's route ended with none. Where the M5 faults lie, and whether they come from the larger share of M5 that the global route now gives, has not been read yet. The working session stopped during the route, which ends the run; make signoff started again in the same clone goes on from the detailed route.
+Detailed route (12 threads, shared for about 45 minutes with a continuous-integration run): the violations went 37,011, 5,170, 2,871, 176, 103, 99, 95, 95, 62, 62, 62, 42, 42, 40, 40, 40 in the first 16 iterations (34 M5 metal-spacing faults, one M5 short and five end-of-line keep-outs among the 40), then 34, 80, 48, 46, 16, 16, 2 and between 2 and 6 to the end. The router's reports every fifth iteration show the M5 faults gone by the 25th; from then on every violation was an end-of-line keep-out on M4 at one pin edge. The router completed at its 60th iteration with 4 violations, in 1 h 28 min of routing and 1 h 40 min 39 s for the stage (26.5 GB at its peak), and 1,468,599 um of wire. Run d2's route ended with none.
+
+The 4 are end-of-line keep-outs (Lef58EolKeepOut) on M4 at x = 146.04 um, the left pin edge of fetch.route_memory, between y = 134.09 and 135.31 um: its read_data[22], [23], [34] and [35] against the nets lanes[2].element_lane.scaled_index[25] and _047622_, which pass along the pins. From the 25th iteration to the end the router moved 2 to 6 such faults along that edge, between y = 133.90 and 135.89 um, among read_data[20] to [41], and did not clear them. The flow's fill, merge and final report followed (45 s, 47 s, 33 s and 12 min 5 s); the final report's drop analysis gave a worst VDD drop of 13.4 mV and a VSS rise of 8.1 mV. The working session stopped as the first A0 pass began, which ends the run; make signoff started again in the same clone went on from the first A0 pass, on the same flow database.
