@@ -393,12 +393,12 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - e1.rst
    * - e2 (flow variant c1 of a clean checkout, from e1's placed database)
      - 650ca2d (the mended RTL, M5 to M7 adjusted 0.10; make signoff, 12 threads; from the clock tree on)
-     - GDS (flow stages); the A0 passes were started and stopped by the end of the working session
-     - +0.03 global route
-     - global-route stage after its repair, global-route parasitics, 1000 ps
-     - 0.0 global route
-     - global route: +5.0 ps after 7,132 hold buffers (the repair's margin)
+     - third of six A0 passes (c1_eco/pass3); the later passes, sign-offs and B0 round not run
+     - +10.4 (flow's global route: +0.03)
+     - third A0 pass after its repair, extracted parasitics with estimates for the pass's new nets, 1000 ps
+     - 0.0
+     - +10.1 ps at FF, +15.5 at SS (the pass's margin 10 ps); 7,132 hold buffers in the flow, 334 and 6 delay cells in the first three passes
      - GR 0
-     - router: 4 (M4 end-of-line keep-outs at fetch.route_memory's pin edge) after 60 iterations
+     - flow's router: 4 (M4 end-of-line keep-outs at fetch.route_memory's pin edge) after 60 iterations; passes 1 to 3: 0
      - not read
      - e2.rst

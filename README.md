@@ -4,7 +4,7 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![routed layout of run d2_eco6 (the A0 database), signal wiring on M5 (green), M6 (orange) and M7 (cyan); drawn by flow/layout_image.py from its DEF](runs/images/routed.png)
 
-**The design at this commit is not yet signed off.** Three defects were mended after the layout below was made (runs/e1.rst): the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, and the register port's crossing exceptions start at clk_core's registers rather than at the clock, so sign-off times scan_en's setup and hold into all three domains in shift mode (`make scan-en-timing`, in CI). The testbench has twelve runs, whose new cases fail on the RTL of `83af870` and pass on the mended RTL. Run e1, `make signoff` from a clean checkout of `455c0d4` (the mended RTL), stalled in the global-route stage on a hold link at -159.8 ps: the router had detoured one upper-tree clock net over about 480 um and clocked its branch about 200 ps late. The global route now keeps 10% of M5 to M7 back instead of 25%, which on e1's clock-tree database took that net from 220 to 32 ps of wire delay, with no overflow, in a sixth of the time (runs/e1.rst). Run e2 makes the layout again from e1's placed database, from the clock-tree step on, with `make signoff` in a clean checkout of `650ca2d` (runs/e2.rst). Its clock tree took 24 minutes and its global-route stage 43 (run d2: 84), with no overflow, setup met at the flow's 1000 ps and hold at its 5 ps margin on global-route parasitics; its detailed route ended after 60 iterations with 4 violations, end-of-line keep-outs on M4 at one SRAM's pin edge (run d2's route ended with none), and the flow reached GDS; its A0 passes, sign-offs and B0 round had not finished when this was written. Every layout and sign-off figure below comes from the RTL of `83af870`.
+**The design at this commit is not yet signed off.** Three defects were mended after the layout below was made (runs/e1.rst): the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, and the register port's crossing exceptions start at clk_core's registers rather than at the clock, so sign-off times scan_en's setup and hold into all three domains in shift mode (`make scan-en-timing`, in CI). The testbench has twelve runs, whose new cases fail on the RTL of `83af870` and pass on the mended RTL. Run e1, `make signoff` from a clean checkout of `455c0d4` (the mended RTL), stalled in the global-route stage on a hold link at -159.8 ps: the router had detoured one upper-tree clock net over about 480 um and clocked its branch about 200 ps late. The global route now keeps 10% of M5 to M7 back instead of 25%, which on e1's clock-tree database took that net from 220 to 32 ps of wire delay, with no overflow, in a sixth of the time (runs/e1.rst). Run e2 makes the layout again from e1's placed database, from the clock-tree step on, with `make signoff` in a clean checkout of `650ca2d` (runs/e2.rst). Its clock tree took 24 minutes and its global-route stage 43 (run d2: 84), with no overflow, setup met at the flow's 1000 ps and hold at its 5 ps margin on global-route parasitics; its detailed route ended after 60 iterations with 4 violations, end-of-line keep-outs on M4 at one SRAM's pin edge (run d2's route ended with none), and the flow reached GDS. The first A0 pass routed the block again with no violation, and by the third pass setup stood at +10.4 ps at SS at the flow's 1000 ps (the pass's estimate) with hold at its 10 ps margin; the last three of the six passes, both sign-offs and the B0 round had not run when this was written. Every layout and sign-off figure below comes from the RTL of `83af870`.
 
 **On the RTL of `83af870`, A0 and B0 each reach SIGNOFF PASS on their databases of record.** Release 1.0 has not been made: no `make signoff` has yet run end to end from a clean checkout of one commit, and the databases below were made stage by stage, each pass by the commit named. The figures come from run d2 (the frozen RTL of `83af870` through the flow to GDS at commit `37ac773`, every stage at 12 threads), its six A0 finishing passes (runs/d2.rst: d2_eco/pass1 at `99cd10a`, d2_eco at `56af4b1`, d2_eco3 at `c350b4f`, d2_eco4 at `d8f5166`, d2_eco5 at `5ec0211`, d2_eco6 at `aa84962`; d2_eco6 is the A0 database), and the B0 timing round b0_eco6/round1 on d2_eco6 (commit `1db6ac5`):
 
@@ -47,7 +47,7 @@ Each figure names its run. Run d2 is the frozen RTL of `83af870` through the flo
 Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870` and mended in the index unpacker, the header unit and the register unit; the testbench with twelve runs, which all pass on the mended RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions, routed with no violation in run d2; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing passes (`make a0-eco`: subtree delays, port-register clock moves and taps, clock-pin slew buffers, the SRAM clock buffers onto the grid's VDD straps, design rules, setup and hold at 1000 ps, touched nets routed again, a route from a fresh session where the router stops at a pin without access, and two last passes with the tree left alone); A0 sign-off, SIGNOFF PASS on d2_eco6; the B0 timing round (`make eco`) and its instance count; B0 sign-off, SIGNOFF PASS on b0_eco6/round1; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on d2_eco6; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`, from d2_eco6's sign-off).
 
 Open:
-- Layout and sign-off of the mended RTL and of the shift-mode constraints that time scan_en into clk_csr (runs e1 and e2): the layout figures above are those of the RTL of `83af870`, on which A0 and B0 passed with the constraints of then. At this commit the design is not signed off. Run e1 stalled in the global-route stage on a clock net that the router had detoured (cause and fix in runs/e1.rst); run e2 makes the layout again from the clock-tree step with the fix, its flow reached GDS with 4 routing violations left, and its A0 passes, sign-offs and B0 round had not finished when this was written (runs/README.rst gives the run's last state).
+- Layout and sign-off of the mended RTL and of the shift-mode constraints that time scan_en into clk_csr (runs e1 and e2): the layout figures above are those of the RTL of `83af870`, on which A0 and B0 passed with the constraints of then. At this commit the design is not signed off. Run e1 stalled in the global-route stage on a clock net that the router had detoured (cause and fix in runs/e1.rst); run e2 makes the layout again from the clock-tree step with the fix, its flow reached GDS with 4 routing violations left, its first three A0 passes routed with no violation, and its last three A0 passes, sign-offs and B0 round had not run when this was written (runs/e2.rst gives the run's last state). Sign-off's shift-mode reports of scan_en into clk_csr will first be read at the A0 sign-off.
 - The testbench's read slave starts a burst that lands in a just-freed slot without its latency, so the read latencies that the workload, random-index and latency runs state are upper bounds (in the workload run 46 of 94 bursts started early). The figures were not measured again with that corrected.
 - A reset that changes within the setup and hold window of the edge performing a register access cannot be shown in zero-delay simulation; the resets run checks the outcome of a reset asserted in the cycle that ends at that edge, whose perform edge the bench finds from DRAIN's effect on hdr_ready one edge later.
 - ring_freed's clamp at ring_filled in index_unpack is no longer reachable after the index ring's mend (the one uncovered branch of that unit), and was left in place.
