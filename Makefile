@@ -185,7 +185,10 @@ A0_FINISH_OUT ?= $(A0_RESULTS)
 # changes routed: each clock step's new nets are placement estimates, and
 # d2_eco4, the fourth pass, missed hold at FF by 4.4 ps on 35 endpoints
 # where its own repair had left +10.0 ps. The fifth left one of them at
-# -4.2 ps, which a sixth mended (runs/d2.rst).
+# -4.2 ps, which a sixth mended (runs/d2.rst). A finishing pass whose
+# input already meets on its extracted parasitics, with nothing for its
+# clock steps to change, writes met.txt and stops (eco/round.tcl,
+# ECO_STOP_MET); that input is then A0 and the later passes are not run.
 A0_PASSES ?= 6
 A0_CLOCK_PASSES ?= 4
 A0_HOLD_PERCENT = 4
@@ -207,6 +210,13 @@ a0-eco:
 	  clock=1; [ $$pass -gt $(A0_CLOCK_PASSES) ] && clock=0; \
 	  [ -f $$out/pass.done ] || $(MAKE) --no-print-directory a0-finish A0_FINISH_FROM=$$from A0_FINISH_OUT=$$out \
 	    A0_FINISH_CLOCK=$$clock || exit 1; \
+	  if [ -f $$out/met.txt ]; then \
+	    echo "a0-eco: pass $$pass found $$from met ($$(cat $$out/met.txt)); it is A0"; \
+	    [ -f $$from/6_final.gds ] || $(MAKE) --no-print-directory eco-gds ECO_DIR=$$from || exit 1; \
+	    cp $$from/6_final.odb $$from/6_final.gds $$from/6_final.def $$from/6_final.v $$from/6_final.spef \
+	      $(FLOW_RESULTS)/1_2_yosys.v $(A0_RESULTS)/ || exit 1; \
+	    break; \
+	  fi; \
 	  from=$$out; \
 	done
 
@@ -223,17 +233,17 @@ a0-first:
 	touch $(A0_PASS1)/pass.done
 
 a0-finish:
-	mkdir -p $(A0_FINISH_OUT)
+	mkdir -p $(A0_FINISH_OUT) && rm -f $(A0_FINISH_OUT)/met.txt
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(A0_FINISH_OUT)/
 	ECO_ODB=$(A0_FINISH_FROM)/6_final.odb ECO_SPEF=$(A0_FINISH_FROM)/6_final.spef ECO_OUT=$(A0_FINISH_OUT) \
 	  ECO_THREADS=$(NUM_CORES) ECO_PERIOD=1000 ECO_DESIGN_RULES=1 ECO_HOLD_CELLS=1 ECO_HOLD_MARGIN=10 \
 	  ECO_HOLD_PERCENT=$(A0_HOLD_PERCENT) ECO_CLOCK_PORTS=$(A0_FINISH_CLOCK) ECO_CLOCK_TAPS=$(A0_FINISH_CLOCK) \
-	  ECO_CLOCK_SHIFT=$(A0_FINISH_CLOCK) ECO_TAP_LIMIT=64 ECO_SUPPLY_PLACE=1 \
+	  ECO_CLOCK_SHIFT=$(A0_FINISH_CLOCK) ECO_TAP_LIMIT=64 ECO_SUPPLY_PLACE=1 ECO_STOP_MET=1 \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -v openroad -exit -no_splash eco/round.tcl \
 	  > $(A0_FINISH_OUT)/round.log 2>&1 || { grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_FINISH_OUT)/round.log; \
 	  $(call route_again_on_access,$(A0_FINISH_OUT),$(NUM_CORES)); }
 	grep -E "^(eco|timing)|FLW-(09[89]|10)" $(A0_FINISH_OUT)/round.log
-	$(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_FINISH_OUT)
+	[ -f $(A0_FINISH_OUT)/met.txt ] || $(MAKE) --no-print-directory eco-gds ECO_DIR=$(A0_FINISH_OUT)
 	touch $(A0_FINISH_OUT)/pass.done
 
 # clock arrival at port registers and macro clock pins against the mean of

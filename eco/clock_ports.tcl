@@ -193,12 +193,22 @@ proc register_mean {clock_port} {
 }
 
 # placement estimates for new and changed nets, the routed parasitics read
-# again for every other net
+# again for every other net. The clock steps' edits (a buffer added, a clock
+# pin moved) mark the parasitics stale; with no edit since the last refresh
+# the same estimates and the same SPEF would be read again, so the refresh is
+# left out. Each refresh reads the SPEF once for each corner, several minutes
+# at this size.
+set ::parasitics_stale 1
 proc refresh_parasitics {} {
+  if {!$::parasitics_stale} {
+    puts "eco: parasitics unchanged since they were last read"
+    return
+  }
   estimate_parasitics -placement
   foreach corner {slow fast} spef $::spef_files {
     read_spef -corner $corner $spef
   }
+  set ::parasitics_stale 0
   report_worst_slack -max -digits 1
 }
 
@@ -290,6 +300,7 @@ dict for {clock_port entries} $by_clock {
     set clk [$inst findITerm CLK]
     $clk disconnect
     $clk connect $target
+    set ::parasitics_stale 1
     lappend ::clock_port_nets $here $target
     incr moved
     incr moved_total

@@ -92,6 +92,7 @@ proc add_shift {node_name} {
   [$buffer findITerm Y] connect $net
   $in disconnect
   $in connect $net
+  set ::parasitics_stale 1
   lassign [$node getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -52,6 +52,7 @@ proc add_tap {from sinks x y} {
     $iterm disconnect
     $iterm connect $net
   }
+  set ::parasitics_stale 1
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend ::clock_port_nets $from $net

@@ -96,6 +96,37 @@ set ::supply_displaced [dict create]
 if {[eco_step ECO_SUPPLY_PLACE]} {
   source [file join [file dirname [info script]] supply_place.tcl]
 }
+# A finishing pass (ECO_STOP_MET) whose input already meets is not run: on
+# the previous pass's routed database and extracted parasitics, setup at the
+# slow corner and hold at both corners at or above 0 ps under the SDC's
+# uncertainties, no pin over its slew or capacitance limit, and
+# clock steps that found nothing to change (no subtree delay, clock pin
+# move, tap or SRAM clock buffer move). Its repair margins are there for
+# the gap between its placement estimates and the extraction after its
+# route, and a pass that changes nothing has no such gap. The pass writes
+# met.txt and no database, and make a0-eco takes the previous pass's
+# database as A0.
+if {[eco_step ECO_STOP_MET]} {
+  set edits 0
+  foreach counter {::shift_index ::moved_total ::tap_index ::supply_moved} {
+    if {[info exists $counter]} { incr edits [set $counter] }
+  }
+  set setup_slow [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold_slow [sta::worst_slack_scene [sta::find_scene slow] min]
+  set hold_fast [sta::worst_slack_scene [sta::find_scene fast] min]
+  set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set summary [format "setup %s ps at slow, hold %s ps at slow and %s ps at fast, %d design-rule violations, %d clock-step edits" \
+    [sta::format_time $setup_slow 1] [sta::format_time $hold_slow 1] [sta::format_time $hold_fast 1] $drv $edits]
+  if {$edits == 0 && $drv == 0 && $setup_slow >= 0 && $hold_slow >= 0 && $hold_fast >= 0} {
+    puts "eco: input met, pass not run: $summary"
+    set met [open $round_out/met.txt w]
+    puts $met $summary
+    close $met
+    exit 0
+  }
+  puts "eco: input not met, pass goes on: $summary"
+}
+
 # a trial of the clock steps alone, without repair or routing
 if {[eco_step ECO_TRIAL]} {
   exit 0
