@@ -63,8 +63,10 @@ from = ["csr.core_read_data"]
 to = ["csr.csr_rdata"]
 reason = "the read data is loaded at the core edge that raises the acknowledge and held until the next request, and clk_csr loads it in the first cycle of the synchronized acknowledge, two flops later"
 
-# Reset entries are limited to func. The shift mode only shifts the chains
-# and is not searched for crossings, so it needs no entry of its own.
+# Reset entries name their mode. The shift constraints leave scan_en free,
+# so that its setup and hold are timed in shift mode, and sign-off then
+# searches the shift mode for crossings as well: there the three resets
+# reach the same synchronizers as in func, and each mode has its entries.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -85,6 +87,27 @@ from = ["rst_csr_n"]
 to = ["csr.csr_reset.first_stage", "csr.csr_reset.second_stage", "csr.handshake_reset.first_stage", "csr.handshake_reset.second_stage"]
 modes = ["func"]
 reason = "asynchronous register-port reset, released through one synchronizer on clk_csr and one on clk_core for the core side of the handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset.first_stage", "core_reset.second_stage"]
+modes = ["shift"]
+reason = "in shift mode, as in func: the asynchronous core reset reaches clk_core through the core reset synchronizer alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["tx.fabric_reset.first_stage", "tx.fabric_reset.second_stage"]
+modes = ["shift"]
+reason = "in shift mode, as in func: the asynchronous fabric reset reaches clk_fabric through the pass-through's reset synchronizer alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["csr.csr_reset.first_stage", "csr.csr_reset.second_stage", "csr.handshake_reset.first_stage", "csr.handshake_reset.second_stage"]
+modes = ["shift"]
+reason = "in shift mode, as in func: the asynchronous register-port reset reaches clk_csr and clk_core through its two synchronizers alone"
 
 # outputs fixed by alignment and channel interleave
 [[allow]]
