@@ -273,7 +273,7 @@ Views and rebuilding
 
 ``make views`` writes, for A0 (``build/views/a0``) and B0 (``build/views/b0``): the GDS, an abstract LEF, a Liberty timing view for each of the slow, typical and fast corners, each written in a session of its own (with several corners loaded, the fast view gets the slow corner's clock-to-output), the final netlist, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner) and the SDC of the func and shift modes as read. The views are written without the SDC's port driver, since a Liberty view counts a driving cell into every arc. For the databases of record they were built with ``make views FLOW_VARIANT=d2 A0_VARIANT=d2_eco6 ECO_VARIANT=b0_eco6`` (about 22 minutes for both levels, beside the B0 sign-off). The views are built, not committed.
 
-A0 and B0 rebuild from a clean checkout with ``make signoff`` (the flow to GDS, the six A0 finishing passes, the A0 sign-off, the project's own checks, the B0 timing rounds and the B0 sign-off); ``make eco`` reruns the B0 rounds alone on an existing A0 database. The README gives the times of each stage.
+A0 and B0 rebuild from a clean checkout with ``make signoff`` (the flow to GDS, up to six A0 finishing passes, the A0 sign-off, the project's own checks, the B0 timing rounds and the B0 sign-off); ``make eco`` reruns the B0 rounds alone on an existing A0 database. The README gives the times of each stage.
 
 Scan
 ----

@@ -239,7 +239,7 @@ clk_core reaches 22,914 registers, 291 clock gates and the 22 macros' 32 clock p
      - on the routed database, a port register more than 4.5% of the period from the mean of all its clock's registers at SS moves its clock pin to a leaf of the same clock and gate within 30 um, whose driver is within 30 um of it, and whose registers arrive nearer the mean (at most two moved pins a leaf, 40 a round)
      - the port budgets allow 5% of the period; a small ungated group, as on clk_fabric, stands early
    * - clock taps
-     - in the same round, late port registers that no leaf within reach serves take a BUFx4f_ASAP7_75t_L near them (at most 12 registers each, 64 a clock a pass) fed from the tree net of the same clock and gate whose arrival plus about 22 ps comes nearest the mean (at most two taps a net); early port registers take such buffers in series on their own pin, one at a time and each measured, up to four; register clock pins over 58 ps at SS take one at their centre. The A0 round runs in six passes, each on the previous pass's extracted parasitics; the last two leave the tree alone and repairs setup and hold on the tree as routed
+     - in the same round, late port registers that no leaf within reach serves take a BUFx4f_ASAP7_75t_L near them (at most 12 registers each, 64 a clock a pass) fed from the tree net of the same clock and gate whose arrival plus about 22 ps comes nearest the mean (at most two taps a net); early port registers take such buffers in series on their own pin, one at a time and each measured, up to four; register clock pins over 58 ps at SS take one at their centre. The A0 round runs in up to six passes, each on the previous pass's extracted parasitics; the last two leave the tree alone and repair setup and hold on the tree as routed, and a pass whose input already meets setup and hold at 0 ps, with no slew or capacitance violation and nothing for its clock steps to change, is not run, so that its input is A0
      - the read-data registers of fetch sit in ungated groups whose subtrees end about 70 ps after the mean, with no earlier leaf within 30 um; clk_fabric's valid and reset-synchronizer registers hang on 110 um branch nets of its tree, early and at 74 to 107 ps of clock-pin transition at TT (run d1). A pass places its new clock nets on placement estimates: on run d1_eco's extracted parasitics 327 clk_core port registers stood beyond the aim where that round's estimate had left 261
    * - hold
      - repaired at global routing, on global-route parasitics

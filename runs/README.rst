@@ -402,3 +402,14 @@ Each row is one run of the flow on the full design. Setup slack is at the slow c
      - flow's router: 4 (M4 end-of-line keep-outs at fetch.route_memory's pin edge) after 60 iterations; passes 1 to 3: 0
      - not read
      - e2.rst
+   * - e3 (flow variant c1 of a clean checkout, from synthesis)
+     - 068822e (flow; the mended RTL, make layout, 12 threads), b9f714c (A0 passes and B0 round, make signoff), 8a44e54 (sign-off configuration of the A0 sign-off again)
+     - A0 c1_eco (the third pass; the fourth found it met) and the B0 round b0/round1; A0 sign-off failed on shift-mode reset crossings, since listed; the sign-offs again not finished
+     - +30.3 (sign-off's table; flow's passes: +10.3 at 1000 ps)
+     - A0 sign-off, extracted, 1041.6 ps
+     - 0.0
+     - sign-off's tables: +15.5 ps at SS, +13.7 at TT, +5.1 at FF; 7,132 hold buffers in the flow, 310 (and 6 delay cells), 23 and 1 in the passes
+     - GR 0
+     - flow's router: 4 (M4 end-of-line keep-outs, as run e2); passes 1 to 3: 0; sign-off drc and routing passed
+     - not read
+     - e3.rst

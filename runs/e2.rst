@@ -66,3 +66,5 @@ Pass 3 (1 h 12 min 53 s, 32.6 GB), on pass 2's routed database and extracted par
 - Route: 2 cells placed and 10 nets routed again: 63, then 0 violations.
 
 State at the end of the working session: passes 1 to 3 finished, each with pass.done in its folder (build/flow/results/asap7/lugger_ise/c1_eco/pass1 to pass3), and the fourth pass had started on pass 3's database. The stop ends it. make signoff started again in the same clone goes on from the fourth pass, since the flow database, the ECO scripts and the pass settings are unchanged (inputs.md5). Passes 4 to 6, the A0 sign-off, the own checks, the B0 round and the B0 sign-off have not run, so the timing above is the passes' own, not sign-off's.
+
+Run e2's build folder was lost with the machine before the next working session, so its fourth pass never ran; run e3 (runs/e3.rst) made the layout again from synthesis, and its figures repeat run e2's.

@@ -2,9 +2,9 @@
 
 Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It takes put requests (a region key, an index array and a count), reads the index array ahead of the payload over a 512-bit AXI4 read master, checks every element's address against the region's bound and write permission, and writes the elements from the 512-bit payload stream to base plus index times size over four 256-bit AXI4 write masters. A completion is returned for every put, in order, once all its writes have been answered. The block is one flat level, `lugger_ise`, in ASAP7, with 22 SRAM macros, a core clock of 960 MHz (A0) and 1.0 GHz after timing ECO (B0).
 
-![routed layout of run d2_eco6 (the A0 database), signal wiring on M5 (green), M6 (orange) and M7 (cyan); drawn by flow/layout_image.py from its DEF](runs/images/routed.png)
+![routed layout of run e3's A0 database c1_eco (the mended RTL, its third A0 pass), signal wiring on M5 (green), M6 (orange) and M7 (cyan); drawn by flow/layout_image.py from its DEF](runs/images/routed.png)
 
-**The design at this commit is not yet signed off.** Three defects were mended after the layout below was made (runs/e1.rst): the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, and the register port's crossing exceptions start at clk_core's registers rather than at the clock, so sign-off times scan_en's setup and hold into all three domains in shift mode (`make scan-en-timing`, in CI). The testbench has twelve runs, whose new cases fail on the RTL of `83af870` and pass on the mended RTL. Run e1, `make signoff` from a clean checkout of `455c0d4` (the mended RTL), stalled in the global-route stage on a hold link at -159.8 ps: the router had detoured one upper-tree clock net over about 480 um and clocked its branch about 200 ps late. The global route now keeps 10% of M5 to M7 back instead of 25%, which on e1's clock-tree database took that net from 220 to 32 ps of wire delay, with no overflow, in a sixth of the time (runs/e1.rst). Run e2 makes the layout again from e1's placed database, from the clock-tree step on, with `make signoff` in a clean checkout of `650ca2d` (runs/e2.rst). Its clock tree took 24 minutes and its global-route stage 43 (run d2: 84), with no overflow, setup met at the flow's 1000 ps and hold at its 5 ps margin on global-route parasitics; its detailed route ended after 60 iterations with 4 violations, end-of-line keep-outs on M4 at one SRAM's pin edge (run d2's route ended with none), and the flow reached GDS. The first A0 pass routed the block again with no violation, and by the third pass setup stood at +10.4 ps at SS at the flow's 1000 ps (the pass's estimate) with hold at its 10 ps margin; the last three of the six passes, both sign-offs and the B0 round had not run when this was written. Every layout and sign-off figure below comes from the RTL of `83af870`.
+**The design at this commit is not yet signed off.** Three defects were mended after the layout of record below was made (runs/e1.rst): the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, and the register port's crossing exceptions start at clk_core's registers rather than at the clock, so sign-off times scan_en's setup and hold into all three domains in shift mode (`make scan-en-timing`, in CI). The testbench has twelve runs, whose new cases fail on the RTL of `83af870` and pass on the mended RTL. Run e3 (runs/e3.rst) made the layout of the mended RTL from synthesis in a clean clone (`make layout`, then `make signoff`, NUM_CORES=12): the flow repeated run e2's (runs/e2.rst) to the last printed figure in 1 h 31 min, with 4 end-of-line keep-outs on M4 at one SRAM's pin edge left by its router; the first A0 pass routed the block again with no violation, and the fourth found its input, the third pass's database, met at the flow's 1000 ps (setup +10.3 ps at SS, hold +5.1 ps at FF on extracted parasitics) and stopped, so A0 is `c1_eco`, made in 2 h 15 min of passes. Sign-off of `c1_eco` at 960 MHz, with the sign-off configuration of then: the A0 sign-off that make signoff started (`signoff run signoff/lugger_ise.toml -D variant=c1_eco -j 12 --record`) failed its crossings check: with scan_en free in the shift constraints, sign-off searches the shift mode for crossings too, and found the three resets' synchronizers unlisted there (8 crossings). They are now listed for the shift mode (commit `8a44e54`), and `signoff run ... --only crossings` on `c1_eco` then passed 14 of 14 items. Of that run's other checks, the 22 that had reported when this was written passed, among them slack (42 items; in sign-off's own tables setup +30.3 ps at SS at 1041.6 ps, wr2_wready into channels[2]'s w_skid_register clock gate, and hold +15.5 ps at SS, +13.7 at TT and +5.1 at FF), drc, lvs, routing, ir, electrical and gatesim; its timing audits and clock checks had not reported. The whole A0 sign-off again with the crossings listed had started and not finished. The B0 round on `c1_eco` (`make eco`, 42 min) touched no instance (0 of 131,537). Its sign-off at 1.0 GHz had not run. Neither A0 nor B0 of the mended RTL has a SIGNOFF PASS at this commit. Every figure in the targets table below still comes from the RTL of `83af870` (run d2).
 
 **On the RTL of `83af870`, A0 and B0 each reach SIGNOFF PASS on their databases of record.** Release 1.0 has not been made: no `make signoff` has yet run end to end from a clean checkout of one commit, and the databases below were made stage by stage, each pass by the commit named. The figures come from run d2 (the frozen RTL of `83af870` through the flow to GDS at commit `37ac773`, every stage at 12 threads), its six A0 finishing passes (runs/d2.rst: d2_eco/pass1 at `99cd10a`, d2_eco at `56af4b1`, d2_eco3 at `c350b4f`, d2_eco4 at `d8f5166`, d2_eco5 at `5ec0211`, d2_eco6 at `aa84962`; d2_eco6 is the A0 database), and the B0 timing round b0_eco6/round1 on d2_eco6 (commit `1db6ac5`):
 
@@ -47,12 +47,12 @@ Each figure names its run. Run d2 is the frozen RTL of `83af870` through the flo
 Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870` and mended in the index unpacker, the header unit and the register unit; the testbench with twelve runs, which all pass on the mended RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions, routed with no violation in run d2; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing passes (`make a0-eco`: subtree delays, port-register clock moves and taps, clock-pin slew buffers, the SRAM clock buffers onto the grid's VDD straps, design rules, setup and hold at 1000 ps, touched nets routed again, a route from a fresh session where the router stops at a pin without access, and two last passes with the tree left alone); A0 sign-off, SIGNOFF PASS on d2_eco6; the B0 timing round (`make eco`) and its instance count; B0 sign-off, SIGNOFF PASS on b0_eco6/round1; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on d2_eco6; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`, from d2_eco6's sign-off).
 
 Open:
-- Layout and sign-off of the mended RTL and of the shift-mode constraints that time scan_en into clk_csr (runs e1 and e2): the layout figures above are those of the RTL of `83af870`, on which A0 and B0 passed with the constraints of then. At this commit the design is not signed off. Run e1 stalled in the global-route stage on a clock net that the router had detoured (cause and fix in runs/e1.rst); run e2 makes the layout again from the clock-tree step with the fix, its flow reached GDS with 4 routing violations left, its first three A0 passes routed with no violation, and its last three A0 passes, sign-offs and B0 round had not run when this was written (runs/e2.rst gives the run's last state). Sign-off's shift-mode reports of scan_en into clk_csr will first be read at the A0 sign-off.
+- Sign-off of the mended RTL and of the shift-mode constraints that time scan_en into clk_csr (runs e1 to e3): at this commit the design is not signed off, and the layout figures in the targets table are those of the RTL of `83af870`, on which A0 and B0 passed with the constraints of then. Run e3 made A0 (`c1_eco`) and the B0 round on it; A0's sign-off failed only on the shift-mode reset crossings among the checks that had reported, which are now listed, and the A0 sign-off again and the B0 sign-off had not finished (runs/e3.rst gives the run's last state). In that sign-off's shift-mode tables at SS and FF, scan_en's setup and hold are timed at 25,177 endpoints, the 73 flip-flops of clk_csr among them (worst at SS: setup +3.883 ns at csr.csr_rdata[0], hold +0.603 ns at csr.request_write); clk_csr has no clock gate among them. Hold buffers: 7,466 and 6 delay cells in `c1_eco`, again above the plan's aim of about 5,000.
 - The testbench's read slave starts a burst that lands in a just-freed slot without its latency, so the read latencies that the workload, random-index and latency runs state are upper bounds (in the workload run 46 of 94 bursts started early). The figures were not measured again with that corrected.
 - A reset that changes within the setup and hold window of the edge performing a register access cannot be shown in zero-delay simulation; the resets run checks the outcome of a reset asserted in the cycle that ends at that edge, whose perform edge the bench finds from DRAIN's effect on hdr_ready one edge later.
 - ring_freed's clamp at ring_filled in index_unpack is no longer reachable after the index ring's mend (the one uncovered branch of that unit), and was left in place.
 - The own clock-insertion check (30 ps window, stricter than sign-off's 5%): 590 misses at SS and 561 at FF on d2_eco6 (from 1,201 and 1,099 on d2_eco), a row of `signoff/pending`. clk_core insertion is 377.7 ps at SS against the plan's aim of about 350, and 7,574 hold buffers against about 5,000.
-- Release 1.0: needs one `make signoff` from a clean checkout (about 10 hours with six A0 passes, below, longer than one working session on this machine); not run. `make a0-eco` at `1db6ac5` or later runs the six passes of the A0 database of record with the current scripts, where the record's passes ran with the scripts of their own commits.
+- Release 1.0: needs one `make signoff` from a clean checkout (run e3: the flow and its four A0 passes 3 h 46 min, then two sign-offs of about 90 minutes each and the B0 round; about seven hours, near the length of one working session on this machine); not finished. `make a0-eco` at `1db6ac5` or later runs the six passes of the A0 database of record with the current scripts, where the record's passes ran with the scripts of their own commits.
 - The fifth pass's hold repair left one endpoint at -4.2 ps at FF that its own timing read at +10.1 ps or more, and the cause was not found; the sixth pass mended it (runs/d2.rst).
 - The design has about twice the requirements' estimate of 50,000 cells; the plan's corrected size is about 100,000 at NUM_LANES 4 (runs/first_placement.rst).
 - Mutant survivors without a test: 14 (index_ram's chip enable ignoring scan_mode, seen only in shift mode, whose memory contents no output reads back), 22 and 92 (index_unpack's group numbering, which four lanes never distinguish). `make mutant-proofs` proves 22 and 92 equivalent to the current index_unpack by k-induction (SymbiYosys, depth 6), under the assumptions written in tests/formal/mutant.sby: reset in the first cycle, scan_en low, no push while put_room is low, and the clock gate replaced by an enable flop. It covers index_unpack alone, and runs outside CI (about 16 minutes); `make test-mutant-proofs` shows the proof failing on mutant 1.
@@ -67,7 +67,7 @@ It runs the sign-off tool's lock, design, bench, coverage and mutant checks, the
 
 Other targets: `make model` runs the two Murphi models of the ordering protocol (about four minutes, outside CI). `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into `build/flow/`, and `make layout` builds whatever is missing up to GDS. `make mutant-proofs` and `make test-mutant-proofs` run the proofs of the mutant survivors (outside CI).
 
-`make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run d2 took about 3 hours at NUM_CORES=12, with the clock tree 24 minutes, the global-route stage with its repair 84 and detailed route 48), the six A0 finishing passes on the routed database (`make a0-eco`, variant `c1_eco`; A0_PASSES = 6, the clock steps in the first A0_CLOCK_PASSES = 4; on run d2 a pass took 30 to 78 minutes with its route, and a pass whose router stops at a pin without access, or for want of memory, is routed again from a fresh session, 18 to 28 minutes; the six passes have not yet run end to end in one call), the A0 sign-off with `--record` (about 90 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; about 40 minutes at ECO_THREADS=6 with its route, 25 to 30 GB) with its instance count, the B0 sign-off with `--record` (about 90 minutes at 6 cores) and B0's SLVT share: about 10 hours in all. Started again after a stop, it keeps the flow's finished stages, every A0 pass and B0 round that finished on the same inputs (its `pass.done`, `inputs.md5` and `round.md5`), and goes on from there. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit. A round stops before its detailed route unless 25 GB are free (ECO_ROUTE_GB); `make eco-route-again ECO_DIR=...` then routes it from a fresh session. `make signoff-excerpt SIGNOFF_LOG=... SIGNOFF_OUT=...` writes a sign-off run's short excerpt for runs/excerpts.
+`make signoff` rebuilds A0 and B0 from a clean checkout and signs both off: the flow to GDS (flow variant `c1` unless FLOW_VARIANT says otherwise; run e3 took 1 h 31 min at NUM_CORES=12 alone on the machine, with the clock tree 11 minutes, the global-route stage with its repair 19 and detailed route 40), up to six A0 finishing passes on the routed database (`make a0-eco`, variant `c1_eco`; A0_PASSES = 6, the clock steps in the first A0_CLOCK_PASSES = 4; a finishing pass whose input already meets setup and hold at 0 ps, with no slew or capacitance violation and nothing for its clock steps to change, writes met.txt and stops, and its input is A0; on run d2 a pass took 30 to 78 minutes with its route, and a pass whose router stops at a pin without access, or for want of memory, is routed again from a fresh session (18 to 28 minutes on run d2, 52 on run e2); the passes have not yet run end to end in one call), the A0 sign-off with `--record` (about 90 minutes at 8 cores), the project's own checks on the A0 database (floorplan, SLVT share, clock insertion, scan shift, reset; about 10 minutes, each with a `test-` target that must fail), the B0 round (`make eco`, variant `b0`; about 40 minutes at ECO_THREADS=6 with its route, 25 to 30 GB) with its instance count, the B0 sign-off with `--record` (about 90 minutes at 6 cores) and B0's SLVT share: seven to ten hours in all, longer than one working session on this machine. Started again after a stop, it keeps the flow's finished stages, every A0 pass and B0 round that finished on the same inputs (its `pass.done`, `inputs.md5` and `round.md5`), and goes on from there. `make eco` runs the B0 rounds alone on an existing A0 database, and `make eco-touched` / `make test-eco-touched` count the instances that the rounds touched against the 4% limit. A round stops before its detailed route unless 25 GB are free (ECO_ROUTE_GB); `make eco-route-again ECO_DIR=...` then routes it from a fresh session. `make signoff-excerpt SIGNOFF_LOG=... SIGNOFF_OUT=...` writes a sign-off run's short excerpt for runs/excerpts.
 
 `make views` writes the integration views of A0 (`build/views/a0`) and B0 (`build/views/b0`): GDS, abstract LEF, a Liberty view for each of the slow, typical and fast corners, each in a session of its own, netlist, SPEF and the SDC of each mode, without the SDC's port driver (about 22 minutes for both levels on d2_eco6 and b0_eco6/round1, with `make views FLOW_VARIANT=d2 A0_VARIANT=d2_eco6 ECO_VARIANT=b0_eco6`). `make integration-tables` gives the clock arrival and port slack tables of doc/integration.rst from a sign-off run. `make clock-bins` gives the clock tree's arrivals in 40 um bins with global-route parasitics.
 
