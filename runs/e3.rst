@@ -67,7 +67,7 @@ A0 sign-off
 
 make signoff then ran ``signoff run signoff/lugger_ise.toml -D variant=c1_eco -j 12 --out build/signoff/lugger_ise --record`` with the sign-off configuration of b9f714c. Its crossings check failed (10 of 11 items): 8 crossings with no entry in shift mode, rst_core_n, rst_fabric_n and rst_csr_n into their reset synchronizers (core_reset, tx.fabric_reset, csr.csr_reset and csr.handshake_reset). The reset entries named the func mode only, under a comment that the shift mode is not searched for crossings; that stopped being true when the shift constraints left scan_en free (e7c9e2d), since sign-off then searches the shift mode too. Commit 8a44e54 lists the three resets for the shift mode as well, in both sign-off configurations, and ``signoff run signoff/lugger_ise.toml -D variant=c1_eco --only crossings -j 1`` in the clone with that configuration passed 14 of 14 items (3 min 45 s).
 
-When this was written the run had reported 23 checks: lock, size, placement, bench, structure, design, coverage, grid, equiv, mutants, lvs, gatesim, macros, parasitics, electrical, corners, slack (42 of 42), power, rtl, drc, ir and routing passed, crossings failed; its timing audits had run for about an hour and its clock checks had not reported. In its func timing tables (build/signoff/lugger_ise/timing/func, sta.tsv) at 1041.6 ps: setup +30.3 ps at SS, at wr2_wready into channels[2].channel.w_skid_register.slice[4]'s clock gate; hold +15.5 ps at SS, +13.7 ps at TT and +5.1 ps at FF.
+The run ended ``SIGNOFF FAIL lugger_ise (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record`` after 1 h 27 min 34 s: lock, size, placement, bench, structure, design, coverage, grid, equiv, mutants, lvs, gatesim, macros, parasitics, electrical, corners, slack (42 of 42), power, rtl, drc, ir, routing and the rest passed. The own checks followed: SLVT share 3.2% of 131,515 cells (limit 28%); the clock-insertion check (30 ps window, its row in signoff/pending) failed with 603 pins listed outside its window; the others had not reported when this was written. In its func timing tables (build/signoff/lugger_ise/timing/func, sta.tsv) at 1041.6 ps: setup +30.3 ps at SS, at wr2_wready into channels[2].channel.w_skid_register.slice[4]'s clock gate; hold +15.5 ps at SS, +13.7 ps at TT and +5.1 ps at FF.
 
 Shift mode (timing/shift/SS and FF): the setup and hold tables hold 25,177 endpoints from scan_en at each corner. Among them are the 73 clk_csr flip-flops of the register port (csr.request, request_write, request_address, request_data, ack and csr_rdata); the worst of those at SS is +3.883 ns of setup at csr.csr_rdata[0] and +0.603 ns of hold at csr.request_write, at FF +4.182 ns and +0.379 ns. No clock gate on clk_csr is among scan_en's endpoints; scan_en's worst setup endpoint is a clk_core clock gate (lanes[1].element_lane.write_register.slice[5], +3.337 ns at SS) and its worst hold one keys.g_queue[1].entry_gate.gate_clone_1 (+0.125 ns at SS, +0.058 ns at FF). The reports' worst five paths a group show scan_en into csr.csr_rdata and csr.request_* among clk_csr's setup paths at SS and FF; its hold paths are not among any group's worst five.
 
