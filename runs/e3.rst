@@ -67,7 +67,7 @@ A0 sign-off
 
 make signoff then ran ``signoff run signoff/lugger_ise.toml -D variant=c1_eco -j 12 --out build/signoff/lugger_ise --record`` with the sign-off configuration of b9f714c. Its crossings check failed (10 of 11 items): 8 crossings with no entry in shift mode, rst_core_n, rst_fabric_n and rst_csr_n into their reset synchronizers (core_reset, tx.fabric_reset, csr.csr_reset and csr.handshake_reset). The reset entries named the func mode only, under a comment that the shift mode is not searched for crossings; that stopped being true when the shift constraints left scan_en free (e7c9e2d), since sign-off then searches the shift mode too. Commit 8a44e54 lists the three resets for the shift mode as well, in both sign-off configurations, and ``signoff run signoff/lugger_ise.toml -D variant=c1_eco --only crossings -j 1`` in the clone with that configuration passed 14 of 14 items (3 min 45 s).
 
-The run ended ``SIGNOFF FAIL lugger_ise (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record`` after 1 h 27 min 34 s: lock, size, placement, bench, structure, design, coverage, grid, equiv, mutants, lvs, gatesim, macros, parasitics, electrical, corners, slack (42 of 42), power, rtl, drc, ir, routing and the rest passed. The own checks followed: SLVT share 3.2% of 131,515 cells (limit 28%); the clock-insertion check (30 ps window, its row in signoff/pending) failed with 603 pins listed outside its window; the others had not reported when this was written. In its func timing tables (build/signoff/lugger_ise/timing/func, sta.tsv) at 1041.6 ps: setup +30.3 ps at SS, at wr2_wready into channels[2].channel.w_skid_register.slice[4]'s clock gate; hold +15.5 ps at SS, +13.7 ps at TT and +5.1 ps at FF.
+The run ended ``SIGNOFF FAIL lugger_ise (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record`` after 1 h 27 min 34 s: lock, size, placement, bench, structure, design, coverage, grid, equiv, mutants, lvs, gatesim, macros, parasitics, electrical, corners, slack (42 of 42), power, rtl, drc, ir, routing and the rest passed. The own checks on c1_eco followed (make own-checks): floorplan check 0 failures (48.03% at the start, 54.2% placed); SLVT share 3.2% of 131,515 cells (limit 28%); scan shift passed (64 chains, 24,694 scan flops, 459 shift cycles); the reset four-state check passed (19 control outputs); the clock-insertion check (30 ps window, its row in signoff/pending) failed with 571 pins outside the window at SS and 71 at FF (run d2_eco6: 590 and 561), clk_core's port registers from 334.5 to 404.7 ps about their mean of 369.6 ps at SS. In its func timing tables (build/signoff/lugger_ise/timing/func, sta.tsv) at 1041.6 ps: setup +30.3 ps at SS, at wr2_wready into channels[2].channel.w_skid_register.slice[4]'s clock gate; hold +15.5 ps at SS, +13.7 ps at TT and +5.1 ps at FF.
 
 Shift mode (timing/shift/SS and FF): the setup and hold tables hold 25,177 endpoints from scan_en at each corner. Among them are the 73 clk_csr flip-flops of the register port (csr.request, request_write, request_address, request_data, ack and csr_rdata); the worst of those at SS is +3.883 ns of setup at csr.csr_rdata[0] and +0.603 ns of hold at csr.request_write, at FF +4.182 ns and +0.379 ns. No clock gate on clk_csr is among scan_en's endpoints; scan_en's worst setup endpoint is a clk_core clock gate (lanes[1].element_lane.write_register.slice[5], +3.337 ns at SS) and its worst hold one keys.g_queue[1].entry_gate.gate_clone_1 (+0.125 ns at SS, +0.058 ns at FF). The reports' worst five paths a group show scan_en into csr.csr_rdata and csr.request_* among clk_csr's setup paths at SS and FF; its hold paths are not among any group's worst five.
 
@@ -76,9 +76,9 @@ The whole A0 sign-off with the crossings listed (``signoff run signoff/lugger_is
 B0 round
 --------
 
-``ECO_ROUTE_GB=18 make eco ECO_FROM=c1_eco`` (6 threads, beside the A0 sign-off; 42 min 19 s, 28.8 GB): setup +10.3 ps at SS at 1000 ps and hold +5.1 ps at FF before and after; its hold repair found 4 endpoints under its margin and placed no cell; 0 nets routed again, 0 routing violations; ``make eco-touched``: 0 of 131,537 A0 instances touched (limit 4%). make signoff keeps this round (round.md5) and goes on to the B0 sign-off, which had not started when this was written.
+``ECO_ROUTE_GB=18 make eco ECO_FROM=c1_eco`` (6 threads, beside the A0 sign-off; 42 min 19 s, 28.8 GB): setup +10.3 ps at SS at 1000 ps and hold +5.1 ps at FF before and after; its hold repair found 4 endpoints under its margin and placed no cell; 0 nets routed again, 0 routing violations; ``make eco-touched``: 0 of 131,537 A0 instances touched (limit 4%). make signoff kept this round (round.md5, "eco: keeping") and started the B0 sign-off (signoff run signoff/lugger_ise_b0.toml -D a0=c1_eco -D variant=b0 -D round=round1 -j 12 --record), which had not finished when this was written.
 
 State at the end of the working session
 ---------------------------------------
 
-The clone's build folder (not committed) holds the flow's stages, the A0 passes with pass.done (pass 4 with met.txt), A0 in ``c1_eco``, and the B0 round with round.md5. make signoff started again in that clone keeps all of them and runs the A0 sign-off, the own checks and the B0 sign-off. The whole A0 sign-off with the shift-mode crossings listed and the B0 sign-off had not finished, so neither A0 nor B0 of the mended RTL has a SIGNOFF PASS here, and the own checks on c1_eco had not run.
+The clone's build folder (not committed) holds the flow's stages, the A0 passes with pass.done (pass 4 with met.txt), A0 in ``c1_eco``, and the B0 round with round.md5. make signoff started again in that clone keeps all of them and runs the A0 sign-off, the own checks and the B0 sign-off. The whole A0 sign-off with the shift-mode crossings listed and the B0 sign-off (started by make signoff after the own checks, with 8a44e54's sign-off configuration) had not finished, so neither A0 nor B0 of the mended RTL has a SIGNOFF PASS here.

@@ -4,7 +4,7 @@ Lugger-ISE is the receive-side indexed scatter engine of a 400 Gb/s RDMA NIC. It
 
 ![routed layout of run e3's A0 database c1_eco (the mended RTL, its third A0 pass), signal wiring on M5 (green), M6 (orange) and M7 (cyan); drawn by flow/layout_image.py from its DEF](runs/images/routed.png)
 
-**The design at this commit is not yet signed off.** Three defects were mended after the layout of record below was made (runs/e1.rst): the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, and the register port's crossing exceptions start at clk_core's registers rather than at the clock, so sign-off times scan_en's setup and hold into all three domains in shift mode (`make scan-en-timing`, in CI). The testbench has twelve runs, whose new cases fail on the RTL of `83af870` and pass on the mended RTL. Run e3 (runs/e3.rst) made the layout of the mended RTL from synthesis in a clean clone (`make layout`, then `make signoff`, NUM_CORES=12): the flow repeated run e2's (runs/e2.rst) to the last printed figure in 1 h 31 min, with 4 end-of-line keep-outs on M4 at one SRAM's pin edge left by its router; the first A0 pass routed the block again with no violation, and the fourth found its input, the third pass's database, met at the flow's 1000 ps (setup +10.3 ps at SS, hold +5.1 ps at FF on extracted parasitics) and stopped, so A0 is `c1_eco`, made in 2 h 15 min of passes. Sign-off of `c1_eco` at 960 MHz, with the sign-off configuration of then: the A0 sign-off that make signoff started (`signoff run signoff/lugger_ise.toml -D variant=c1_eco -j 12 --record`) failed its crossings check: with scan_en free in the shift constraints, sign-off searches the shift mode for crossings too, and found the three resets' synchronizers unlisted there (8 crossings). They are now listed for the shift mode (commit `8a44e54`), and `signoff run ... --only crossings` on `c1_eco` then passed 14 of 14 items. That run ended `SIGNOFF FAIL lugger_ise (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record`: every other check passed, among them slack (42 items; in sign-off's own tables setup +30.3 ps at SS at 1041.6 ps, wr2_wready into channels[2]'s w_skid_register clock gate, and hold +15.5 ps at SS, +13.7 at TT and +5.1 at FF), drc, lvs, routing, ir, electrical and gatesim. The whole A0 sign-off again with the crossings listed had started and not finished. The B0 round on `c1_eco` (`make eco`, 42 min) touched no instance (0 of 131,537). Its sign-off at 1.0 GHz had not run. Neither A0 nor B0 of the mended RTL has a SIGNOFF PASS at this commit. Every figure in the targets table below still comes from the RTL of `83af870` (run d2).
+**The design at this commit is not yet signed off.** Three defects were mended after the layout of record below was made (runs/e1.rst): the index ring now passes the blocks of a dropped or early-ended put only as they arrive, the completion's tag and key are written as the key lookup leaves, and the register handshake sees both resets through copies registered on clk_core. The shift-mode constraints now leave scan_en free, and the register port's crossing exceptions start at clk_core's registers rather than at the clock, so sign-off times scan_en's setup and hold into all three domains in shift mode (`make scan-en-timing`, in CI). The testbench has twelve runs, whose new cases fail on the RTL of `83af870` and pass on the mended RTL. Run e3 (runs/e3.rst) made the layout of the mended RTL from synthesis in a clean clone (`make layout`, then `make signoff`, NUM_CORES=12): the flow repeated run e2's (runs/e2.rst) to the last printed figure in 1 h 31 min, with 4 end-of-line keep-outs on M4 at one SRAM's pin edge left by its router; the first A0 pass routed the block again with no violation, and the fourth found its input, the third pass's database, met at the flow's 1000 ps (setup +10.3 ps at SS, hold +5.1 ps at FF on extracted parasitics) and stopped, so A0 is `c1_eco`, made in 2 h 15 min of passes. Sign-off of `c1_eco` at 960 MHz, with the sign-off configuration of then: the A0 sign-off that make signoff started (`signoff run signoff/lugger_ise.toml -D variant=c1_eco -j 12 --record`) failed its crossings check: with scan_en free in the shift constraints, sign-off searches the shift mode for crossings too, and found the three resets' synchronizers unlisted there (8 crossings). They are now listed for the shift mode (commit `8a44e54`), and `signoff run ... --only crossings` on `c1_eco` then passed 14 of 14 items. That run ended `SIGNOFF FAIL lugger_ise (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record`: every other check passed, among them slack (42 items; in sign-off's own tables setup +30.3 ps at SS at 1041.6 ps, wr2_wready into channels[2]'s w_skid_register clock gate, and hold +15.5 ps at SS, +13.7 at TT and +5.1 at FF), drc, lvs, routing, ir, electrical and gatesim. The whole A0 sign-off again with the crossings listed had started and not finished. The B0 round on `c1_eco` (`make eco`, 42 min) touched no instance (0 of 131,537). Its sign-off at 1.0 GHz had started and not finished. Neither A0 nor B0 of the mended RTL has a SIGNOFF PASS at this commit. Every figure in the targets table below still comes from the RTL of `83af870` (run d2).
 
 **On the RTL of `83af870`, A0 and B0 each reach SIGNOFF PASS on their databases of record.** Release 1.0 has not been made: no `make signoff` has yet run end to end from a clean checkout of one commit, and the databases below were made stage by stage, each pass by the commit named. The figures come from run d2 (the frozen RTL of `83af870` through the flow to GDS at commit `37ac773`, every stage at 12 threads), its six A0 finishing passes (runs/d2.rst: d2_eco/pass1 at `99cd10a`, d2_eco at `56af4b1`, d2_eco3 at `c350b4f`, d2_eco4 at `d8f5166`, d2_eco5 at `5ec0211`, d2_eco6 at `aa84962`; d2_eco6 is the A0 database), and the B0 timing round b0_eco6/round1 on d2_eco6 (commit `1db6ac5`):
 
@@ -47,7 +47,7 @@ Each figure names its run. Run d2 is the frozen RTL of `83af870` through the flo
 Closed: the specification, interface specification, integration notes and design review table; two Murphi models of the ordering protocol, which pass (`make model`); the full RTL, frozen at `83af870` and mended in the index unpacker, the header unit and the register unit; the testbench with twelve runs, which all pass on the mended RTL with coverage and mutants above the bars; the mutant proofs for survivors 22 and 92 (`make mutant-proofs`, below); the constraints for both modes; the flow from synthesis to GDS with the outline fixed at the RTL-freeze dimensions, routed with no violation in run d2; the clock distribution of the specification's Clock distribution section, judged at global routing in runs b2, c1 to c6 and d1 and read by an independent review (doc/design_review.rst, Clock distribution review); the A0 finishing passes (`make a0-eco`: subtree delays, port-register clock moves and taps, clock-pin slew buffers, the SRAM clock buffers onto the grid's VDD straps, design rules, setup and hold at 1000 ps, touched nets routed again, a route from a fresh session where the router stops at a pin without access, and two last passes with the tree left alone); A0 sign-off, SIGNOFF PASS on d2_eco6; the B0 timing round (`make eco`) and its instance count; B0 sign-off, SIGNOFF PASS on b0_eco6/round1; the project's scan-shift, four-state reset, SLVT share and floorplan checks, which pass on d2_eco6; the views of A0 and B0 (`make views`); the integration notes' clock and port tables (`make integration-tables`, from d2_eco6's sign-off).
 
 Open:
-- Sign-off of the mended RTL and of the shift-mode constraints that time scan_en into clk_csr (runs e1 to e3): at this commit the design is not signed off, and the layout figures in the targets table are those of the RTL of `83af870`, on which A0 and B0 passed with the constraints of then. Run e3 made A0 (`c1_eco`) and the B0 round on it; A0's sign-off failed only on the shift-mode reset crossings (27 checks passed), which are now listed, and the A0 sign-off again and the B0 sign-off had not finished (runs/e3.rst gives the run's last state). In that sign-off's shift-mode tables at SS and FF, scan_en's setup and hold are timed at 25,177 endpoints, the 73 flip-flops of clk_csr among them (worst at SS: setup +3.883 ns at csr.csr_rdata[0], hold +0.603 ns at csr.request_write); clk_csr has no clock gate among them. Hold buffers: 7,466 and 6 delay cells in `c1_eco`, again above the plan's aim of about 5,000.
+- Sign-off of the mended RTL and of the shift-mode constraints that time scan_en into clk_csr (runs e1 to e3): at this commit the design is not signed off, and the layout figures in the targets table are those of the RTL of `83af870`, on which A0 and B0 passed with the constraints of then. Run e3 made A0 (`c1_eco`) and the B0 round on it; A0's sign-off failed only on the shift-mode reset crossings (27 checks passed), which are now listed, and the A0 sign-off again and the B0 sign-off had not finished (runs/e3.rst gives the run's last state). In that sign-off's shift-mode tables at SS and FF, scan_en's setup and hold are timed at 25,177 endpoints, the 73 flip-flops of clk_csr among them (worst at SS: setup +3.883 ns at csr.csr_rdata[0], hold +0.603 ns at csr.request_write); clk_csr has no clock gate among them. On `c1_eco` the own floorplan, SLVT share (3.2%), scan-shift and reset checks pass, and the own clock-insertion check misses 571 pins at SS and 71 at FF (its pending row). Hold buffers: 7,466 and 6 delay cells in `c1_eco`, again above the plan's aim of about 5,000.
 - The testbench's read slave starts a burst that lands in a just-freed slot without its latency, so the read latencies that the workload, random-index and latency runs state are upper bounds (in the workload run 46 of 94 bursts started early). The figures were not measured again with that corrected.
 - A reset that changes within the setup and hold window of the edge performing a register access cannot be shown in zero-delay simulation; the resets run checks the outcome of a reset asserted in the cycle that ends at that edge, whose perform edge the bench finds from DRAIN's effect on hdr_ready one edge later.
 - ring_freed's clamp at ring_filled in index_unpack is no longer reachable after the index ring's mend (the one uncovered branch of that unit), and was left in place.
